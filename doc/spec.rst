@@ -477,6 +477,22 @@ standard draw, and covers 100% of the lines and 98% of the branches of the top
 and all of the partition's. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, and its commit names that reason.
 
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The partition's readback ORs the words in four chains that follow the
+       units (``read_chain`` in ``tsq_event_config``), and the chain nets are
+       kept through synthesis. The function is unchanged.
+     - Detailed routing of the partition did not converge (run
+       event-route-2). In its clock-tree database the readback's OR tree and
+       select logic held 223 mm of the 704 mm of half-perimeter wire length,
+       because a balanced tree pairs words from all over the partition. With
+       the chains the global route needs 0.95 m of wire instead of 1.18 m.
+
 Outline
 -------
 

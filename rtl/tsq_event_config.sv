@@ -103,12 +103,55 @@ module tsq_event_config
   end
 
   // Readback select, 0 for unmapped addresses
+  // The OR over the words runs through the units in four chains, and the chain nets are kept through
+  // synthesis. A balanced OR tree pairs words from all over the partition, and its wiring took about a
+  // third of the partition's routing. The chains let the placer line the units up along them.
+  localparam int UNITS = WORD_UNITS + RANGE_UNITS + EDGE_UNITS;
+  localparam int READ_CHAINS = 4;
+  localparam int CHAIN_UNITS = (UNITS + READ_CHAINS - 1) / READ_CHAINS;
+
+  function automatic int unit_first(input int unit);
+    if (unit < WORD_UNITS) begin
+      return 2 * unit;
+    end
+    if (unit < WORD_UNITS + RANGE_UNITS) begin
+      return RANGE_FIRST + 3 * (unit - WORD_UNITS);
+    end
+    return EDGE_FIRST + 2 * (unit - WORD_UNITS - RANGE_UNITS);
+  endfunction
+
+  function automatic int unit_words(input int unit);
+    if (unit >= WORD_UNITS && unit < WORD_UNITS + RANGE_UNITS) begin
+      return 3;
+    end
+    return 2;
+  endfunction
+
+  (* keep *) logic [UNITS-1:0][SLICE_WIDTH-1:0] read_chain;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_read_unit
+    logic [SLICE_WIDTH-1:0] unit_value;
+
+    always_comb begin
+      unit_value = '0;
+      for (int w = 0; w < unit_words(u); w++) begin
+        unit_value = unit_value | (registers[unit_first(u) + w] & {SLICE_WIDTH{selected[unit_first(u) + w]}});
+      end
+    end
+
+    if (u % CHAIN_UNITS == 0) begin : g_start
+      assign read_chain[u] = unit_value;
+    end else begin : g_link
+      assign read_chain[u] = read_chain[u - 1] | unit_value;
+    end
+  end
+
   logic [SLICE_WIDTH-1:0] read_value;
 
   always_comb begin
     read_value = '0;
-    for (int i = 0; i < REGISTERS; i++) begin
-      read_value = read_value | (registers[i] & {SLICE_WIDTH{selected[i]}});
+    for (int u = CHAIN_UNITS - 1; u < UNITS + CHAIN_UNITS - 1; u += CHAIN_UNITS) begin
+      read_value = read_value | read_chain[u < UNITS ? u : UNITS - 1];
     end
   end
 

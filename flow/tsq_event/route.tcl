@@ -10,10 +10,10 @@ unset_case_analysis $test_controls
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Global route
-# The lower layers keep more of their tracks back for pin access. The partition needs about 84% of the
-# tracks on met1 to met4, so the reductions are small: 0.6, 0.45, 0.2 and 0.15 left 21,600 overflows and a
-# flat 0.2 left 1,600. What overflow remains is the detailed router's to resolve, and it is counted.
-foreach {layer adjustment} {met1 0.2 met2 0.15 met3 0.1 met4 0.05} {
+# The lower layers keep more of their tracks back for pin access. Detailed routing of the partition has
+# failed on met1 shorts, and with the readback in chains met3 and met4 carry under half of their tracks,
+# so met1 and met2 keep back a little more than the stock 0.2.
+foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
