@@ -112,6 +112,18 @@ mean clock arrival at its registers. The chip must meet them on its side.
      - ``hclk``
      - 9.0 ns, 0 ns
      - 9.0 ns, 0 ns
+   * - ``scan_in``; ``scan_out``, in ``func``
+     - the chain's clock
+     - 6.1 ns, 0 ns
+     - 0 ns, 0 ns
+   * - ``scan_in``; ``scan_out``, in ``shift`` (50 ns)
+     - the chain's clock
+     - 20 ns, 0 ns
+     - 20 ns, 0 ns
+
+In ``func`` the chains are idle and nothing may sample ``scan_out``, which
+gets the whole cycle because the partitions' chains cross the block to the
+west edge.
 
 Inputs are driven like a ``sky130_fd_sc_hd__buf_2`` and outputs see 10 fF
 (``trig_out`` 20 fF).
