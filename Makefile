@@ -44,7 +44,7 @@ EVENT_RTL := rtl/tsq_pkg.sv rtl/tsq_clock_gate.sv rtl/tsq_word_unit.sv rtl/tsq_r
 EVENT_SDC := constraints/tsq_event.func.sdc constraints/tsq_event.shift.sdc
 EVENT_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-.PHONY: synth-event floorplan-event pdn-event place-event cts-event route-event final-event abstract-event event
+.PHONY: synth-event floorplan-event pdn-event place-event cts-event route-event eco-event final-event abstract-event event
 .PHONY: event-final
 synth-event: $(EVENT)/synth.v
 floorplan-event: $(EVENT)/2_floorplan.odb
@@ -52,6 +52,7 @@ pdn-event: $(EVENT)/3_pdn.odb
 place-event: $(EVENT)/4_place.odb
 cts-event: $(EVENT)/4_cts.odb
 route-event: $(EVENT)/5_route.odb
+eco-event: $(EVENT)/5_2_eco.odb
 final-event: $(EVENT)/6_final.odb
 abstract-event: $(EVENT)/views/tsq_event.lef
 event: abstract-event check-floorplan
@@ -120,9 +121,20 @@ $(EVENT)/5_route.odb: $(EVENT)/stamps/route
 	$(call run,route_shift_fast,$(EVENT),$(EVENT_ENV) STAGE=5_route MODE=shift CORNER=fast CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_event.shift.sdc $(OPENROAD) flow/common/report_corner.tcl)
 	@cat $(EVENT)/reports/route_summary.txt $(EVENT)/reports/5_route_func_*_clock.txt $(EVENT)/reports/5_route_*_timing.txt
 
+# ECO on the routed database: split clock leaves and the last setup repair, routed again in place
+$(EVENT)/stamps/eco: FORCE $(EVENT)/5_route.odb
+	$(call stamp,$(EVENT)/5_route.odb flow/tsq_event/names.tcl flow/tsq_event/eco.tcl $(EVENT_SDC) $(STAGE_COMMON))
+
+$(EVENT)/5_2_eco.odb: $(EVENT)/stamps/eco
+	$(call run,eco_names,$(EVENT),$(EVENT_ENV) $(OPENROAD) flow/tsq_event/names.tcl)
+	$(call run,eco_extract_slow,$(EVENT),$(EVENT_ENV) STAGE=5_1_named CORNER=slow $(OPENROAD) flow/common/extract.tcl)
+	$(call run,eco_extract_fast,$(EVENT),$(EVENT_ENV) STAGE=5_1_named CORNER=fast $(OPENROAD) flow/common/extract.tcl)
+	$(call run,eco,$(EVENT),$(EVENT_ENV) $(OPENROAD) flow/tsq_event/eco.tcl)
+	@cat $(EVENT)/reports/eco_summary.txt
+
 # Fill, checks, database, DEF, netlist and GDS; the hand-off parasitics at every corner; the picture
-$(EVENT)/stamps/finish: FORCE $(EVENT)/5_route.odb
-	$(call stamp,$(EVENT)/5_route.odb flow/tsq_event/finish.tcl $(STAGE_COMMON))
+$(EVENT)/stamps/finish: FORCE $(EVENT)/5_2_eco.odb
+	$(call stamp,$(EVENT)/5_2_eco.odb flow/tsq_event/finish.tcl $(STAGE_COMMON))
 
 $(EVENT)/6_final.odb: $(EVENT)/stamps/finish
 	$(call run,finish,$(EVENT),$(EVENT_ENV) $(OPENROAD) flow/tsq_event/finish.tcl)

@@ -2,7 +2,7 @@
 source flow/common/session.tcl
 
 start_session slow
-load_checkpoint 5_route
+load_checkpoint 5_2_eco
 set block [ord::get_db_block]
 
 # Decap and fill
