@@ -272,7 +272,7 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	@cat $(TOP)/reports/cts_balance.txt $(TOP)/reports/4_cts_func_*_timing.txt
 
 $(TOP)/stamps/route: FORCE $(TOP)/4_cts.odb
-	$(call stamp,$(TOP)/4_cts.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/route.tcl $(TOP_COMMON))
+	$(call stamp,$(TOP)/4_cts.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/route.tcl flow/tsq_top/htree_route.tcl $(TOP_COMMON))
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/route.tcl)

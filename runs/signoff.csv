@@ -4,18 +4,18 @@ tsq_event,bench_drain_entries_per_cycle,1
 tsq_event,bench_drain_latency_cycles,4
 tsq_event,bench_eval_samples_per_cycle,2
 tsq_event,bench_trig_out_latency_cycles,6
-tsq_event,cell_area_um2,134861
-tsq_event,core_area_um2,216309
-tsq_event,die_area_um2,226624
+tsq_event,cell_area_um2,137670
+tsq_event,core_area_um2,218865
+tsq_event,die_area_um2,229240
 tsq_event,excepted_endpoints,0
 tsq_event,exceptions,5
-tsq_event,hold_slack_ns,0.084954
+tsq_event,hold_slack_ns,0.066444
 tsq_event,period_ns,12.2
-tsq_event,power_mw,7.58176
-tsq_event,setup_slack_ns,0.072938
-tsq_event,synth_cells,14215
+tsq_event,power_mw,8.25621
+tsq_event,setup_slack_ns,0.11752
+tsq_event,synth_cells,13668
 tsq_event,timed_endpoints,10629
-tsq_event,wire_length_um,894703
+tsq_event,wire_length_um,717783
 tsq_top,bench_cycles,10305
 tsq_top,bench_drain_entries_per_cycle,1
 tsq_top,bench_drain_latency_cycles,4

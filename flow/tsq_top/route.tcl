@@ -11,9 +11,10 @@ unset_case_analysis $test_controls
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Routing layers
-# The H-tree must stay on met4 and met5, so every clock net of the top routes there. That also keeps the
-# leaf nets off met1 and met2 in the sequencer slot, where those layers are the scarce ones.
-set_routing_layers -signal met1-met5 -clock met4-met5
+# The H-tree's nets are drawn on met4 and met5 by their own script. Every other net, the top's own clock
+# tree included, routes on met1 to met5.
+source flow/tsq_top/htree_route.tcl
+set_routing_layers -signal met1-met5 -clock met1-met5
 
 # Global route
 set_top_routing_adjustments
@@ -26,9 +27,13 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/route
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
+# The antenna repair on global routes destroys the wires of every net that it checks, the H-tree's too.
+draw_htree
+
 # Repair with global-route parasitics
 # Delay cells serve hold repair only, as in the tree stage.
 estimate_parasitics -global_routing
+read_htree_parasitics
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 set_dont_use $delay_cells
 repair_design -slew_margin 20 -cap_margin 20
@@ -40,7 +45,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt -allow_congestion
 
 connect_supplies
+
+# The incremental global route can drop the wires of H-tree nets, so the H-tree is drawn again before the
+# estimate and the detailed route.
+draw_htree
 estimate_parasitics -global_routing
+read_htree_parasitics
 set_case_analysis 0 $test_controls
 puts "route: global route setup [slack_ns max] ns, hold [slack_ns min] ns over both corners"
 write_guides $build_dir/5_route.guide
