@@ -63,19 +63,17 @@ set_output_delay {*}$ahb_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # Scan ports
-# The chains are idle in this mode, but a chain's last flop also drives logic, so its ports are timed on
-# the clock of its chain. The inputs take the default budget. Nothing outside samples scan_out until the
-# tester has switched to shift, so the outputs get the cycle alone (output delay 0), and the partitions'
-# chains may cross the block to the west edge. Chain 11 is the hclk chain.
+# The chains are idle in this mode, but a chain's last flop also drives logic, so its port is timed
+# with the default budget on the clock of its chain. Chain 11 is the hclk chain.
 set smp_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set smp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$smp_outside -max 6.1 $smp_scan_in
 set_input_delay {*}$smp_outside -min 0.0 $smp_scan_in
-set_output_delay {*}$smp_outside -max 0.0 $smp_scan_out
+set_output_delay {*}$smp_outside -max 6.1 $smp_scan_out
 set_output_delay {*}$smp_outside -min 0.0 $smp_scan_out
 set_input_delay {*}$ahb_outside -max 6.1 [get_ports {scan_in[11]}]
 set_input_delay {*}$ahb_outside -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay {*}$ahb_outside -max 0.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$ahb_outside -max 6.1 [get_ports {scan_out[11]}]
 set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[11]}]
 
 # Asynchronous reset

@@ -348,14 +348,23 @@ run west and east along band A to the pair buffers at x = 718.75 um and
 straight above each partition's clock pin. Every H-tree cell is a
 ``sky130_fd_sc_hd__clkbuf_16``, and the two halves mirror each other about the
 center line, so every tap is reached through the same cells and the same
-lengths of wire. The trunk is meant to run on met4 in the center channel and
-the branches on met5 in band A, with no part of the tree over a partition. The
-routing stage asks the router to keep the top's clock nets on met4 and met5
-(``set_routing_layers -clock met4-met5``), but in run top-trial-1 the global
-router did not confine the H-tree's nets: the center net, two branches of
-506 um, was routed with 3,417 um of wire, mostly on met1 and met2, and the taps
-spread by 302 ps. The H-tree's wires must therefore be drawn by the script, or
-given to the router as fixed guides on met4 and met5, before the next route.
+lengths of wire.
+
+The H-tree's wires are drawn by ``flow/tsq_top/htree_route.tcl`` before the
+global route: the trunk on one met4 track in the center channel, and each
+branch on one met5 track in band A that keeps the met5 spacing from the power
+straps. Each pin is reached by a via stack from li1 to met3, a met3 jog of at
+least 0.7 um and a short met4 drop clear of the straps. The wires are FIXED,
+so both routers route around them, and the script draws them again after each
+step that removes wires (antenna repair and the incremental global route).
+Asking the router to keep clock nets on met4 and met5
+(``set_routing_layers -clock met4-met5``) did not work. The global router
+lowers a net's layer range wherever the range has no free track, and band A
+has one free met5 track per routing cell between the straps. In run
+top-trial-1 the center net, two branches of 506 um, was routed with 3,417 um
+of wire, mostly on met1 and met2, and the taps spread by 302 ps. With the
+drawn wires the center net has 1,031 um, 1,015 um of it on met5, and on the
+trial's database the taps spread by 16 ps after detailed routing.
 
 The fifth branch leaves the center buffer through its own buffer and feeds the
 top's tree, which the tree builder makes from the top's registers (clustered by

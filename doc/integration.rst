@@ -115,15 +115,14 @@ mean clock arrival at its registers. The chip must meet them on its side.
    * - ``scan_in``; ``scan_out``, in ``func``
      - the chain's clock
      - 6.1 ns, 0 ns
-     - 0 ns, 0 ns
+     - 6.1 ns, 0 ns
    * - ``scan_in``; ``scan_out``, in ``shift`` (50 ns)
      - the chain's clock
      - 20 ns, 0 ns
      - 20 ns, 0 ns
 
-In ``func`` the chains are idle and nothing may sample ``scan_out``, which
-gets the whole cycle because the partitions' chains cross the block to the
-west edge.
+In ``func`` the chains are idle, but the scan ports keep the default budget
+of the specification.
 
 Inputs are driven like a ``sky130_fd_sc_hd__buf_2`` and outputs see 10 fF
 (``trig_out`` 20 fF).

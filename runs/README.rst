@@ -84,3 +84,23 @@ router's total. Area is the placed standard-cell area with taps.
      - 327,673
      - 2026-12-24-top-trial.rst
 
+   * - event-route-3
+     - ``tsq_event``
+     - GDS, readback in chains, detailed routing to 0 violations
+     - -0.108
+     - not recorded
+     - +0.064
+     - 0
+     - 0
+     - 137,580
+     - 2026-12-24-event-readback.rst
+   * - event-eco-1
+     - ``tsq_event``
+     - GDS after the ECO stage, SIGNOFF PASS
+     - +0.118
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 137,670
+     - 2026-12-24-event-readback.rst
