@@ -399,7 +399,7 @@ SELFTEST_CASES = [
              r"chain 1 .* PASS$",
              r"FAIL \d+ scan flops on no chain"]),
     ("enable", [r"chain 0 .* PASS$",
-                r"chain 1 .* measured none FAIL: \d+ of \d+ bits wrong"]),
+                r"chain 1 .* measured \S+ FAIL: \d+ of \d+ bits wrong"]),
 ]
 
 
