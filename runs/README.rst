@@ -104,3 +104,14 @@ router's total. Area is the placed standard-cell area with taps.
      - 0
      - 137,670
      - 2026-12-24-event-readback.rst
+   * - top-route-1
+     - ``tsq_top``
+     - detailed routing on the routed partition's views, stopped in the
+       antenna round
+     - +1.702 (global route)
+     - not recorded
+     - -0.144 (global route)
+     - 0
+     - 26,691 after iteration 6
+     - not recorded
+     - 2026-12-24-top-route.rst

@@ -14,17 +14,15 @@ cascades over four chips for 384 channels. The process is sky130hd.
 The picture is the routed top of run top-trial-1 (runs/2026-12-24-top-trial.rst),
 with the four partitions along the south edge and the eight SRAMs above them.
 
-**Status: not signed off.** Both levels have been taken to GDS and judged by
-the sign-off command once: the partition in run event-route-2 and the top in
-run top-trial-1, which was built on the partition's clock-tree views while the
-partition was routed. Both verdicts are SIGNOFF FAIL. The partition's wiring
-needs about two thirds of the tracks on met1 to met4, neither level's detailed
-routing converges yet, and both runs were stopped after iteration 8 to reach a
-verdict, so routing, DRC, LVS and antennas fail at both levels. At the top the
-H-tree's nets were routed off met4 and met5, which spreads the taps by 302 ps.
-Timing passes at the partition and misses at the top on the partitions' scan
-outputs and a few hold paths. The RTL is frozen (see the specification,
-section RTL freeze). Every open item is in signoff/pending.
+**Status: not signed off.** The event partition signs off: run event-eco-1
+gives SIGNOFF PASS in every check of the sign-off command, and its scan chains
+pass the scan shift simulation (runs/2026-12-24-event-readback.rst). Its
+routing converged once the configuration readback was built as four chains
+along the units, a change after the RTL freeze that the specification lists
+with its reason. The top does not sign off. Its H-tree is now drawn on met4
+and met5 by script, but its detailed routing still does not converge in the
+sequencer slot, where the logic sits at about 60% density and its own
+configuration readback spans the slot. Every open item is in signoff/pending.
 
 ## Targets
 
@@ -35,15 +33,15 @@ section RTL freeze). Every open item is in signoff/pending.
 | trig_out latency | at most 7 cycles | 6 | signoff bench, run `test=latency` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | top 100% and 98.1%, partition 100% and 100% | signoff coverage |
-| partition cells | about 14,000 (ceiling 28,000) | 14,215 at synthesis | runs/2026-12-24-event-route.rst |
-| partition utilization | 54% at the start | 53.8% at floorplan | runs/2026-12-24-event-route.rst |
+| partition cells | about 14,000 (ceiling 28,000) | 13,668 at synthesis | event-eco-1 |
+| partition utilization | 54% at the start | 54.0% at floorplan | event-eco-1 |
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
-| partition setup and hold, extracted | met | +0.073 ns at ss, +0.085 ns hold | event-route-2, signoff slack |
-| partition routing | clean | 13,111 router markers after iteration 8 | event-route-2 |
-| top global route | no overflow | 0 | top-trial-1 |
-| top routing | clean | 26,146 router violations after iteration 8 | top-trial-1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | event-eco-1 |
+| partition routing | clean | 0 router violations, DRC, LVS and antenna clean | event-eco-1 |
+| top global route | no overflow | 0 | top-route-1 |
+| top routing | clean | 26,691 router violations after iteration 6, stopped | top-route-1 |
 | setup and hold, flat, extracted | met | -2.429 ns setup at ss (a partition scan output), -0.847 ns hold (a drain output), +0.06 ns on the sequencer loop | top-trial-1, flat timing |
-| tap spread at ss | at most 150 ps | 302 ps | top-trial-1, clock figures |
+| tap spread at ss | at most 150 ps | 302 ps flat in top-trial-1; with the H-tree now drawn on met4 and met5, 16 ps on the trial database through the abstract (not flat) | top-trial-1, clock figures |
 | insertion delay | at most 6.0 ns | 6.892 ns | top-trial-1, clock figures |
 | skew | at most 0.7 ns | 2.902 ns | top-trial-1, clock figures |
 | hold buffers | under 8% of cell area | 0.72% (top 0.91%, partition 0.61%) | top-trial-1, hold-buffer share |
