@@ -106,7 +106,8 @@ Top-level ports
      - 12
      - west
      - per chain
-     - scan chains (see the specification's test section)
+     - scan chains (see the specification's test section); ``scan_out[7:0]``
+       are 0 while ``test_mode`` is 0
 
 Sample stream and drain
 -----------------------

@@ -450,6 +450,9 @@ reset synchronizers pass the pin reset straight through while ``test_mode`` is
      - ``hclk``
      - ``scan_in[11]``, ``scan_out[11]``
 
+The partitions' chains reach ``scan_out[7:0]`` through an AND with
+``test_mode``, so these ports stay at 0 in the functional mode.
+
 Sizes
 -----
 
@@ -492,6 +495,20 @@ Changes since the freeze:
        select logic held 223 mm of the 704 mm of half-perimeter wire length,
        because a balanced tree pairs words from all over the partition. With
        the chains the global route needs 0.95 m of wire instead of 1.18 m.
+   * - The top's level readback runs as one chain over the eight levels
+       (``level_chain`` in ``tsq_regs``), in which each level ORs in its
+       selected word, instead of one multiplexer over the 64 level words. The
+       chain nets are kept through synthesis. The function is unchanged.
+     - Detailed routing of the top did not converge in the sequencer slot (run
+       top-route-1). The cone of the configuration read data held 625 mm of
+       the 2,855 mm of half-perimeter wire length in its clock-tree database.
+   * - The partitions' scan outputs reach the top's ``scan_out[7:0]`` through
+       an AND with ``test_mode``, so these ports are 0 in the functional mode.
+       The top's own chains still end on ``scan_out[11:8]`` directly.
+     - In run top-trial-1 the partitions' scan outputs missed the functional
+       output budget by up to 4.3 ns at ss. With about 4.5 ns of clock
+       insertion, no partition flop can reach the west edge inside the 6.1 ns
+       budget, and the ports carry nothing in the functional mode.
 
 Outline
 -------

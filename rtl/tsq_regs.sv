@@ -122,7 +122,10 @@ module tsq_regs
   localparam int OTHER_WIDTH = 26;
   localparam int BRANCH_WIDTH = 14;
 
-  logic [LEVELS * LEVEL_WORDS-1:0][31:0] level_readback;
+  // The levels' readback runs as one chain from level 0 to level 7, in which each level adds its selected
+  // word, rather than as one multiplexer over all 64 words. The chain is kept through synthesis so that the
+  // placer can string it along the levels instead of gathering every word into one tree.
+  (* keep *) logic [LEVELS-1:0][31:0] level_chain;
 
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
     logic [LEVEL_WORDS-1:0] strobe;
@@ -242,14 +245,24 @@ module tsq_regs
     assign level_config[l].store = store;
 
     // Readback
-    assign level_readback[LEVEL_WORDS * l + 0] = 32'(a_word);
-    assign level_readback[LEVEL_WORDS * l + 1] = 32'(a_other);
-    assign level_readback[LEVEL_WORDS * l + 2] = 32'(b_word);
-    assign level_readback[LEVEL_WORDS * l + 3] = 32'(b_other);
-    assign level_readback[LEVEL_WORDS * l + 4] = 32'(occur);
-    assign level_readback[LEVEL_WORDS * l + 5] = 32'(branch_a);
-    assign level_readback[LEVEL_WORDS * l + 6] = 32'(branch_b);
-    assign level_readback[LEVEL_WORDS * l + 7] = 32'(store);
+    logic [LEVEL_WORDS-1:0][31:0] readback;
+    logic [31:0] selected;
+
+    assign readback[0] = 32'(a_word);
+    assign readback[1] = 32'(a_other);
+    assign readback[2] = 32'(b_word);
+    assign readback[3] = 32'(b_other);
+    assign readback[4] = 32'(occur);
+    assign readback[5] = 32'(branch_a);
+    assign readback[6] = 32'(branch_b);
+    assign readback[7] = 32'(store);
+    assign selected = address[5:3] == 3'(l) ? readback[address[2:0]] : '0;
+
+    if (l == 0) begin : g_first
+      assign level_chain[l] = selected;
+    end else begin : g_link
+      assign level_chain[l] = level_chain[l - 1] | selected;
+    end
   end
 
   // Read selection
@@ -264,6 +277,6 @@ module tsq_regs
   assign top_readback[6] = 32'(counter_limit[0]);
   assign top_readback[7] = 32'(counter_limit[1]);
 
-  assign read_data = top_area ? top_readback[address[2:0]] : level_area ? level_readback[address[5:0]] : '0;
+  assign read_data = top_area ? top_readback[address[2:0]] : level_area ? level_chain[LEVELS-1] : '0;
 
 endmodule

@@ -59,6 +59,7 @@ module tsq_top
   logic [PARTITIONS-1:0][EDGE_UNITS-1:0] evt_edge1;
   logic [PARTITIONS-1:0][SLICE_WIDTH-1:0] fwd_d0;
   logic [PARTITIONS-1:0][SLICE_WIDTH-1:0] fwd_d1;
+  logic [PARTITIONS-1:0][1:0] event_scan_out;
 
   tsq_event u_event0 (
     .smp_clk(smp_clk),
@@ -87,7 +88,7 @@ module tsq_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[1:0]),
-    .scan_out(scan_out[1:0])
+    .scan_out(event_scan_out[0])
   );
 
   tsq_event u_event1 (
@@ -117,7 +118,7 @@ module tsq_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3:2]),
-    .scan_out(scan_out[3:2])
+    .scan_out(event_scan_out[1])
   );
 
   tsq_event u_event2 (
@@ -147,7 +148,7 @@ module tsq_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[5:4]),
-    .scan_out(scan_out[5:4])
+    .scan_out(event_scan_out[2])
   );
 
   tsq_event u_event3 (
@@ -177,8 +178,13 @@ module tsq_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:6]),
-    .scan_out(scan_out[7:6])
+    .scan_out(event_scan_out[3])
   );
+
+  // Partition scan outputs
+  // The partitions' chains end at their north edges, and in the functional mode their last flops could not
+  // reach the west edge inside the port budget. Outside test_mode these ports are held at 0.
+  assign scan_out[7:0] = event_scan_out & {8{test_mode}};
 
   // The flow stitches the top's own chains onto these ports.
   assign scan_out[11:8] = '0;
