@@ -23,6 +23,14 @@ SCAN_FLOP = re.compile(r"^s(e)?df")
 PLAIN_FLOP = re.compile(r"^(e)?df|^dl(x|r)")
 CLOCK_GATE = re.compile(r"^(s)?dlclkp_\d+$")
 
+# Test gates that hold a scan output at 0 outside test_mode
+# Synthesis may give the AND as a NAND and an inverter, so a NAND is taken as an AND that inverts. Cells with
+# inverted inputs or more than one function (and2b, a21o) are not test gates.
+TEST_GATES = re.compile(r"^(n?and)([234])_\d+$")
+GATE_INPUTS = ("A", "B", "C", "D")
+SEQUENTIAL = re.compile(r"^s?e?df|^dl|^s?dlclkp_")
+TEST_MODE = "test_mode"
+
 
 class NetlistError(Exception):
     pass
@@ -224,8 +232,8 @@ class Chain:
         self.error = None
 
 
-# Chains of one module, from each scan input through buffers, inverters, scan data pins and the chains of
-# submodules that were traced before
+# Chains of one module, from each scan input through buffers, inverters, test gates, scan data pins and the
+# chains of submodules that were traced before
 class Tracer:
     def __init__(self, module, submodules):
         self.module = module
@@ -275,8 +283,8 @@ class Tracer:
         return instance.bits.get(pin_bit)
 
     # Scan successors of a net: scan data pins, submodule chain inputs and scan output ports, found through
-    # buffers and inverters, each with its inversion
-    def successors(self, net, inverted, found, depth=0):
+    # buffers, inverters and test gates, each with its inversion. Other combinational loads go to blocked.
+    def successors(self, net, inverted, found, depth=0, blocked=None):
         if depth > 64:
             raise NetlistError(f"buffer loop at net {net}")
         for load, pin in self.loads.get(net, []):
@@ -284,20 +292,68 @@ class Tracer:
                 if pin.startswith("scan_out["):
                     found.append(("port", pin, inverted))
             elif load == "assign":
-                self.successors(pin, inverted, found, depth + 1)
+                self.successors(pin, inverted, found, depth + 1, blocked)
             elif load.cell in self.submodules:
                 if pin in self.submodules[load.cell].chains:
                     found.append((load, pin, inverted))
             else:
                 base = load.base() or ""
+                gate = TEST_GATES.match(base)
                 if pin == "SCD" and SCAN_FLOP.match(base):
                     found.append((load, pin, inverted))
                 elif pin == "A" and (BUFFERS.match(base) or INVERTERS.match(base)):
                     output = "Y" if INVERTERS.match(base) else "X"
                     following = self.net_of(load, output)
                     if following is not None:
-                        self.successors(following, inverted ^ bool(INVERTERS.match(base)), found, depth + 1)
+                        self.successors(following, inverted ^ bool(INVERTERS.match(base)), found, depth + 1, blocked)
+                elif gate and pin in GATE_INPUTS and not self.gate_fault(load, pin):
+                    following = self.net_of(load, "Y" if gate.group(1) == "nand" else "X")
+                    if following is not None:
+                        self.successors(following, inverted ^ (gate.group(1) == "nand"), found, depth + 1, blocked)
+                elif blocked is not None and not SEQUENTIAL.match(base):
+                    blocked.append((load, pin))
         return found
+
+    # Why a gate on the chain is no test gate, or None when every other input comes from test_mode
+    def gate_fault(self, gate, pin):
+        kind = TEST_GATES.match(gate.base() or "")
+        if not kind:
+            return "is not an AND or NAND test gate"
+        for other in GATE_INPUTS[:int(kind.group(2))]:
+            if other == pin:
+                continue
+            if other not in gate.bits:
+                return f"leaves {other} unconnected"
+            origin = self.buffered_source(gate.bits[other])
+            if origin != ("port", TEST_MODE):
+                shown = f"{origin[1].name} ({origin[1].cell})" if origin[0] == "cell" else origin[1]
+                return f"takes {other} from {shown}, not from {TEST_MODE} through buffers"
+        return None
+
+    # First driver of a net behind buffers alone: a port, a constant or a cell
+    def buffered_source(self, net, depth=0):
+        if net in ("1'b0", "1'b1"):
+            return ("constant", net)
+        driver = self.driver.get(net)
+        if driver is None or depth > 64:
+            return ("net", f"the undriven net {net}")
+        origin, pin = driver
+        if origin == "port":
+            return ("port", pin)
+        if origin == "assign":
+            return self.buffered_source(pin, depth + 1)
+        if BUFFERS.match(origin.base() or ""):
+            return self.buffered_source(self.net_of(origin, "A"), depth + 1)
+        return ("cell", origin)
+
+    # Gates among blocked loads whose outputs lead on to a scan data pin or scan output
+    def gates_in_path(self, blocked):
+        faults = []
+        for gate, pin in blocked:
+            outputs = [net for pin_bit, net in gate.bits.items() if pin_bit in CELL_OUTPUTS]
+            if any(self.successors(net, False, []) for net in outputs):
+                faults.append(f"{gate.name} ({gate.cell}) {self.gate_fault(gate, pin)}")
+        return sorted(set(faults))
 
     # Clock source of a clock pin: a port of this module, through buffers, inverters and clock gates
     def clock_source(self, net, depth=0):
@@ -324,10 +380,15 @@ class Tracer:
         net = scan_in
         inverted = False
         while True:
-            found = self.successors(net, inverted, [])
+            blocked = []
+            found = self.successors(net, inverted, [], blocked=blocked)
             if len(found) == 0:
                 where = chain.elements[-1][0] if chain.elements else scan_in
-                chain.error = f"breaks after {where}: its output reaches no scan data pin or scan output"
+                faults = self.gates_in_path(blocked)
+                if faults:
+                    chain.error = f"breaks after {where} at {'; '.join(faults)}"
+                else:
+                    chain.error = f"breaks after {where}: its output reaches no scan data pin or scan output"
                 return chain
             if len(found) > 1:
                 names = ", ".join(sorted(self.describe(element) for element in found))

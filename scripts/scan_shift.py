@@ -391,28 +391,39 @@ def check(arguments, netlists):
     return finish(passed)
 
 
-# Self-test cases: the report lines that each case must give
+# Self-test cases: the generator in tests/cases and the report lines that each case must give
 SELFTEST_CASES = [
-    ("swap", [r"chain 0 .* FAIL: ends on scan_out\[1\], planned scan_out\[0\]",
-              r"chain 1 .* FAIL: ends on scan_out\[0\], planned scan_out\[1\]"]),
-    ("cut", [r"chain 0 .* FAIL: breaks after \S+: its output reaches no scan data pin or scan output",
-             r"chain 1 .* PASS$",
-             r"FAIL \d+ scan flops on no chain"]),
-    ("enable", [r"chain 0 .* PASS$",
-                r"chain 1 .* measured \S+ FAIL: \d+ of \d+ bits wrong"]),
+    ("swap", "break_scan_chain.py",
+     [r"chain 0 .* FAIL: ends on scan_out\[1\], planned scan_out\[0\]",
+      r"chain 1 .* FAIL: ends on scan_out\[0\], planned scan_out\[1\]"]),
+    ("cut", "break_scan_chain.py",
+     [r"chain 0 .* FAIL: breaks after \S+: its output reaches no scan data pin or scan output",
+      r"chain 1 .* PASS$",
+      r"FAIL \d+ scan flops on no chain"]),
+    ("enable", "break_scan_chain.py",
+     [r"chain 0 .* PASS$",
+      r"chain 1 .* measured \S+ FAIL: \d+ of \d+ bits wrong"]),
+    ("gate_source", "gate_scan_output.py",
+     [r"chain 0 .* PASS$",
+      r"chain 1 .* FAIL: breaks after \S+ at scan_gate1_0 \(sky130_fd_sc_hd__and2_1\) takes B from scan_en, "
+      r"not from test_mode through buffers"]),
+    ("gate_kind", "gate_scan_output.py",
+     [r"chain 0 .* PASS$",
+      r"chain 1 .* FAIL: breaks after \S+ at scan_gate1_0 \(sky130_fd_sc_hd__a21o_1\) is not an AND or NAND "
+      r"test gate"]),
 ]
 
 
 def selftest(arguments):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    generator = os.path.join(root, "tests/cases/break_scan_chain.py")
     base = arguments.out
     failures = 0
-    for case, expected_lines in SELFTEST_CASES:
+    for case, generator, expected_lines in SELFTEST_CASES:
         case_dir = os.path.join(base, case)
         os.makedirs(case_dir, exist_ok=True)
         broken = os.path.join(case_dir, f"{arguments.level}_{case}.v")
-        subprocess.run([sys.executable, generator, case, arguments.level, arguments.netlists[0], broken], check=True)
+        subprocess.run([sys.executable, os.path.join(root, "tests/cases", generator), case, arguments.level,
+                        arguments.netlists[0], broken], check=True)
         arguments.out = case_dir
         status = check(arguments, [broken] + arguments.netlists[1:])
         with open(os.path.join(case_dir, "scan_shift.txt")) as handle:
