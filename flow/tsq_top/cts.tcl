@@ -255,7 +255,7 @@ proc register_arrivals {clock_net} {
 }
 
 # Legalization of the tree
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_top_padding
 connect_supplies
 detailed_placement
 check_placement -verbose

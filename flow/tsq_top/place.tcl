@@ -154,8 +154,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalization
-# The tie cell breaks npc.2 beside some cells, so it keeps one site free on either side.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_top_padding
 detailed_placement
 
 # Legalization moves cells away from the spots for which repair sized their drivers, which leaves a hundred

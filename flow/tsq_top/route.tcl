@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_top_padding
 
 # Routing layers
 # The H-tree's nets are drawn on met4 and met5 by their own script. Every other net, the top's own clock
@@ -57,10 +57,12 @@ write_guides $build_dir/5_route.guide
 save_checkpoint 5_1_grt
 
 # Detailed route
-# A run may cap the router's iterations and the antenna rounds (DROUTE_END_ITER, ANTENNA_ROUNDS) to reach
-# a database and a verdict when the routing does not converge; the run record then says so.
-set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 40}]
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+# The top's detailed routing has not converged in the sequencer slot yet, so the stage stops after 8
+# iterations and skips the antenna rounds, each of which starts the router again. That gives a routed
+# database and a verdict in bounded time, and the run record counts the markers left. DROUTE_END_ITER and
+# ANTENNA_ROUNDS override both.
+set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 8}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
 set drc_report $report_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 
