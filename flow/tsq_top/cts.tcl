@@ -255,7 +255,7 @@ proc register_arrivals {clock_net} {
 }
 
 # Legalization of the tree
-set_top_padding
+set_placement_padding -masters $tie_cell -left 1 -right 1
 connect_supplies
 detailed_placement
 check_placement -verbose

@@ -154,7 +154,9 @@ estimate_parasitics -placement
 repair_design
 
 # Legalization
-set_top_padding
+# The tie cell breaks npc.2 beside some cells, so it keeps one site free on either side. The same site
+# beside every cell made the detailed route worse (run top-route-2).
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
 # Legalization moves cells away from the spots for which repair sized their drivers, which leaves a hundred

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
-set_top_padding
+set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Routing layers
 # The H-tree's nets are drawn on met4 and met5 by their own script. Every other net, the top's own clock

@@ -115,15 +115,6 @@ proc connect_supplies {} {
   global_connect
 }
 
-# Placement padding
-# Every cell keeps one free site on either side when it is legalized. In runs top-trial-1 and top-route-1
-# seven in ten markers of the detailed route were met1 and met2 shorts and spacing between the pins of
-# neighbouring cells in the sequencer slot, where the cells fill 55 to 70% of the rows. The tie cell needs
-# the free site anyway, since it breaks npc.2 beside some cells.
-proc set_top_padding {} {
-  set_placement_padding -global -left 1 -right 1
-}
-
 # Global routing capacity
 # The top's logic sits at about the partition's density, so it takes the partition's layer adjustments.
 # The stricter 0.45, 0.35, 0.2, 0.2 and 0.1 of the channel sizing left 10,430 overflows around the sequencer

@@ -1,0 +1,446 @@
+# ECO on the routed top: the last setup and hold repair, routed again in place around the clock nets
+source flow/common/session.tcl
+source flow/tsq_top/settings.tcl
+
+start_top_repair_session
+load_checkpoint 5_1_named
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics
+# Placement estimates go in under the extracted parasitics, so that a net that the repair adds or
+# changes gets an estimate of its wire instead of none. Every routed net keeps its extracted values.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [spef_file 5_1_named $corner]
+}
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set test_controls [get_ports {scan_en test_mode}]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Setup and hold slack at each corner, in the functional mode
+proc corner_slacks {} {
+  set slacks [dict create]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      dict set slacks ${check}_wns_ns_$corner [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+      dict set slacks ${check}_tns_ns_$corner [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  return $slacks
+}
+
+set slacks_before [corner_slacks]
+puts "eco: as routed, $slacks_before"
+
+# Cells as routed
+set routed [dict create]
+set routed_status [dict create]
+foreach inst [$block getInsts] {
+  set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] $nets]
+  dict set routed_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# Clock nets
+# Every net that timing counts in a clock network: the H-tree, the top's and the hclk trees, and the gated
+# branches. Their pins and wires are recorded so that the end of the stage can show what changed.
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shape {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend shape [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $shape
+}
+
+proc terminals {net} {
+  return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
+
+# A copy of each wire, which belongs to no net, is kept to put the wire back exactly as routed.
+proc copy_wire {net} {
+  if {[$net getWire] eq "NULL"} {
+    return ""
+  }
+  set copy [odb::dbWire_create $::block]
+  $copy append [$net getWire]
+  return $copy
+}
+
+set clock_nets [dict create]
+foreach net [get_nets *] {
+  foreach pin [get_pins -of_objects $net] {
+    if {[sta::is_clock $pin]} {
+      set db_net [sta::sta_to_db_net $net]
+      dict set clock_nets [$db_net getName] [list $db_net [terminals $db_net] [wire_shape $db_net] [copy_wire $db_net]]
+      break
+    }
+  }
+}
+
+# The repair must leave the clock nets alone. Their cells, drivers and sinks alike, are held through setup
+# repair, since resizing a register would move its clock pin. Hold repair only adds buffers ahead of data
+# pins, and it skips every pin of a held cell, so the cells are freed for it while the nets stay held.
+# The holds end with the repair, because the antenna repair stops on a held net (ODB-0373).
+set held_nets {}
+set clock_cells [dict create]
+dict for {name record} $clock_nets {
+  set net [lindex $record 0]
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch true
+    lappend held_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      dict set clock_cells [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $clock_cells {
+  $inst setDoNotTouch true
+}
+puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] cells on them held"
+
+# H-tree wires
+# The H-tree's nets are fixed wires that htree_route.tcl draws. That script extracts the block to read the
+# tree's parasitics, and an extraction rewrites the wires of every routed net, so it is not run again
+# here. A tool that drops or changes an H-tree wire gets it back from the copy instead.
+set htree_nets {}
+foreach driver_name {clock_htree_root clock_htree_center clock_htree_west clock_htree_east} {
+  set net [[[$block findInst $driver_name] findITerm X] getNet]
+  if {[$net getWire] eq "NULL" || [$net getWireType] ne "FIXED"} {
+    error "[$net getName] has no fixed wire"
+  }
+  lappend htree_nets [$net getName]
+}
+
+set htree_restored 0
+proc restore_htree {} {
+  foreach name $::htree_nets {
+    lassign [dict get $::clock_nets $name] net pins shape copy
+    if {[wire_shape $net] eq $shape} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append $copy
+    $net setWireType FIXED
+    incr ::htree_restored
+    puts "eco: the wire of $name was put back"
+  }
+}
+
+# Global route of the changes
+set_routing_layers -signal met1-met5 -clock met1-met5
+set_top_routing_adjustments
+global_route -start_incremental
+
+# Setup and hold repair
+# As in the route stage, the test controls are freed so that repair also sees the shift paths, and delay
+# cells serve hold repair only.
+unset_case_analysis $test_controls
+set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+unset_dont_use $delay_cells
+dict for {name inst} $clock_cells {
+  $inst setDoNotTouch false
+}
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 $test_controls
+
+dict for {name record} $clock_nets {
+  lassign $record net pins
+  if {[terminals $net] ne $pins} {
+    error "repair changed the pins of clock net $name"
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch false
+}
+set slacks_repaired [corner_slacks]
+puts "eco: after repair, $slacks_repaired"
+
+# Changes
+# A cell is new, resized, or rewired when the repair moved its pins to other nets (pin swaps, buffers
+# added or removed beside it).
+set added {}
+set resized {}
+set rewired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $routed $name] master nets
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized $inst
+  } elseif {[lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}] ne $nets} {
+    lappend rewired $inst
+  }
+}
+set removed [lmap name [dict keys $routed] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+set hold_buffers [llength [lmap inst $added {expr {[string match hold* [$inst getName]] ? $inst : [continue]}}]]
+set channel [open $report_dir/eco_changes.txt w]
+foreach inst $added {
+  puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+  puts $channel "resized [$inst getName] [lindex [dict get $routed [$inst getName]] 0] [[$inst getMaster] getName]"
+}
+foreach inst $rewired {
+  puts $channel "rewired [$inst getName]"
+}
+foreach name $removed {
+  puts $channel "removed $name"
+}
+close $channel
+puts "eco: [llength $added] cells added ($hold_buffers hold buffers), [llength $resized] resized, [llength $rewired] rewired, [llength $removed] removed"
+
+# Legalization
+# Only new and resized cells may move. A rewired cell keeps its footprint, and every other cell is locked
+# until the end of the stage, so that the antenna repair's legalization moves none of them either.
+set placed [concat $added $resized]
+set placed_names [dict create]
+foreach inst $placed {
+  dict set placed_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Routing of the nets that changed
+# A new or resized cell can take the access points of its neighbours' pins, and the detailed router then
+# stopped on a pin without one (DRT-1231) in the partition's ECO, so the neighbours' nets are routed again
+# as well. Clock nets never are. The search for neighbours runs over bins of 20 um.
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion
+restore_htree
+
+set bin_size [expr {20 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
+  }
+}
+set margin [expr {3 * $dbu}]
+set neighbours {}
+foreach inst $placed {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $margin}]
+  set y_low [expr {[$box yMin] - $margin}]
+  set x_high [expr {[$box xMax] + $margin}]
+  set y_high [expr {[$box yMax] + $margin}]
+  for {set column [expr {($x_low - $bin_size) / $bin_size}]} {$column <= $x_high / $bin_size} {incr column} {
+    for {set row [expr {($y_low - $bin_size) / $bin_size}]} {$row <= $y_high / $bin_size} {incr row} {
+      if {![dict exists $bins [list $column $row]]} {
+        continue
+      }
+      foreach other [dict get $bins [list $column $row]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high
+            && [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
+          lappend neighbours $other
+        }
+      }
+    }
+  }
+}
+set touched [dict create]
+foreach inst [concat $placed $rewired $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $clock_nets [$net getName]]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+# Clock wires held for the router
+# The detailed router repairs its markers by moving the wires of any net that it does not take as fixed,
+# clock nets included. It takes a net as fixed when its wire begins with a fixed path, but it dropped 118
+# clock wires marked that way alone and wrote nothing back. Marked like the H-tree's nets, with the net's
+# wire type fixed as well, they stay as they are, as the H-tree's wires did beside 37 markers. The antenna
+# check stops on a net of that type (ANT-0016), so the type is set only while the router runs. Every clock
+# wire other than the H-tree's gets a fixed path of one point in front, which adds no shape, and goes back
+# to its copy at the end of the stage.
+set tech [ord::get_db_tech]
+set fixed_shapes [dict create]
+set wire_types [dict create]
+dict for {name record} $clock_nets {
+  lassign $record net pins shape copy
+  if {$copy eq "" || $name in $htree_nets} {
+    dict set fixed_shapes $name $shape
+    continue
+  }
+  dict set wire_types $name [$net getWireType]
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$tech findLayer met1] FIXED
+  $encoder addPoint {*}[[[lindex [$net getITerms] 0] getInst] getLocation]
+  $encoder end
+  $encoder -delete
+  $wire append $copy
+  dict set fixed_shapes $name [wire_shape $net]
+}
+
+# The router can still stop on a pin of an untouched net that has lost its access point (DRT-1231). That
+# net's wires are then removed and the route runs again, at most ten times. A clock net stops the stage
+# instead, since the ECO leaves clock nets as routed.
+set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+set drc_report $report_dir/eco_drc.rpt
+proc route_in_place {} {
+  for {set attempt 1} {1} {incr attempt} {
+    dict for {name type} $::wire_types {
+      [lindex [dict get $::clock_nets $name] 0] setWireType FIXED
+    }
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::iterations -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    dict for {name type} $::wire_types {
+      [lindex [dict get $::clock_nets $name] 0] setWireType $type
+    }
+    if {!$failed} {
+      restore_htree
+      return
+    }
+    if {$attempt == 10 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error "detailed route: $message"
+    }
+    set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[dict exists $::clock_nets [$net getName]]} {
+      error "$inst_name/$pin_name on clock net [$net getName] has no access point"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: $inst_name/$pin_name has no access point, net [$net getName] is routed again"
+  }
+}
+
+route_in_place
+
+# Antennas
+# Diodes that the repair puts on a clock net are taken out again before the route, so that the clock nets
+# stay as routed. Their nets stay in the antenna count.
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+set diodes 0
+set clock_diodes 0
+for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $report_dir/eco_antennas.txt]} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+  foreach inst [$block getInsts] {
+    if {[dict exists $routed [$inst getName]] || [dict exists $placed_names [$inst getName]]
+        || ![string match *diode* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+      odb::dbInst_destroy $inst
+      incr clock_diodes
+    } else {
+      dict set placed_names [$inst getName] 1
+      incr diodes
+    }
+  }
+  connect_supplies
+  route_in_place
+}
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
+
+# Markers, unrouted nets and clock wires
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report r]
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+  close $channel
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    puts "unrouted net [$net getName]"
+  }
+}
+
+# Clock wires as routed
+# A clock wire that the router left alone goes back to its copy. One that it changed all the same keeps
+# the router's version, is listed, and its copy is dropped, for which the database warns that the wire
+# has no net.
+set clock_rewired {}
+dict for {name record} $clock_nets {
+  lassign $record net pins shape copy
+  if {$copy eq ""} {
+    if {[$net getWire] ne "NULL"} {
+      lappend clock_rewired $name
+    }
+  } elseif {[wire_shape $net] eq [dict get $fixed_shapes $name]} {
+    $copy attach $net
+  } else {
+    lappend clock_rewired $name
+    odb::dbWire_destroy $copy
+  }
+}
+set channel [open $report_dir/eco_changes.txt a]
+foreach name $clock_rewired {
+  puts $channel "clock_wire_changed $name"
+}
+close $channel
+
+# Placement status as it was
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_status $name]} {
+    $inst setPlacementStatus [dict get $routed_status $name]
+  } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set channel [open $report_dir/eco_summary.txt w]
+puts $channel "cells_added [llength $added]"
+puts $channel "hold_buffers $hold_buffers"
+puts $channel "diodes $diodes"
+puts $channel "cells_resized [llength $resized]"
+puts $channel "cells_rewired [llength $rewired]"
+puts $channel "cells_removed [llength $removed]"
+puts $channel "nets_rerouted [dict size $touched]"
+puts $channel "clock_nets [dict size $clock_nets]"
+puts $channel "clock_wires_changed [llength $clock_rewired]"
+puts $channel "clock_diodes_removed $clock_diodes"
+puts $channel "htree_wires_restored $htree_restored"
+puts $channel "drc_markers $markers"
+puts $channel "unrouted_nets $unrouted"
+puts $channel "antenna_nets $antenna_nets"
+puts $channel "# slack as routed and after repair, on the extracted parasitics of the routed nets"
+dict for {key value} $slacks_before {
+  puts $channel "$key $value [dict get $slacks_repaired $key]"
+}
+close $channel
+puts "eco: [exec cat $report_dir/eco_summary.txt]"
+
+save_checkpoint 5_2_eco
