@@ -115,3 +115,33 @@ router's total. Area is the placed standard-cell area with taps.
      - 26,691 after iteration 6
      - not recorded
      - 2026-12-24-top-route.rst
+   * - top-spread-a
+     - ``tsq_top``
+     - placement, stopped
+     - -0.221 (placement)
+     - not recorded
+     - -0.342 (ideal clocks)
+     - 19,895
+     - not run
+     - not recorded
+     - 2026-12-24-top-spread.rst
+   * - top-spread-b
+     - ``tsq_top``
+     - placement, stopped
+     - -2.016 (placement)
+     - -48.625
+     - -0.323 (ideal clocks)
+     - not recorded
+     - not run
+     - not recorded
+     - 2026-12-24-top-spread.rst
+   * - top-route-2
+     - ``tsq_top``
+     - detailed routing, stopped after iteration 0
+     - +1.454 (global route)
+     - not recorded
+     - -0.196 (global route)
+     - 0
+     - 65,013 after iteration 0
+     - 266,508 (placement)
+     - 2026-12-24-top-spread.rst
