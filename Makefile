@@ -218,7 +218,7 @@ EVENT_VIEWS := $(EVENT_VIEW_DIR)/tsq_event.lef $(foreach corner,$(EVENT_CORNERS)
 
 $(wordlist 2,7,$(EVENT_VIEWS)): $(EVENT_VIEW_DIR)/tsq_event.lef ;
 
-.PHONY: sram-views-top synth-top floorplan-top pdn-top place-top cts-top route-top final-top top
+.PHONY: sram-views-top synth-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top top
 sram-views-top: $(firstword $(SRAM_VIEWS))
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -226,6 +226,7 @@ pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_2_eco.odb
 final-top: $(TOP)/6_final.odb
 top: final-top
 
@@ -278,10 +279,26 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/route.tcl)
 	@cat $(TOP)/reports/route_summary.txt
 
+# ECO on the routed database: the last setup and hold repair, routed again in place around the clock
+# nets, then its parasitics and timing at both corners
+$(TOP)/stamps/eco: FORCE $(TOP)/5_route.odb
+	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl flow/tsq_top/eco.tcl $(TOP_COMMON))
+
+$(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
+	$(call run,eco_names,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/names.tcl)
+	$(call run,eco_extract_slow,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=slow $(OPENROAD) flow/common/extract.tcl)
+	$(call run,eco_extract_fast,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=fast $(OPENROAD) flow/common/extract.tcl)
+	$(call run,eco,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/eco.tcl)
+	$(call run,eco_routed_extract_slow,$(TOP),$(TOP_ENV) STAGE=5_2_eco CORNER=slow $(OPENROAD) flow/common/extract.tcl)
+	$(call run,eco_routed_extract_fast,$(TOP),$(TOP_ENV) STAGE=5_2_eco CORNER=fast $(OPENROAD) flow/common/extract.tcl)
+	$(call run,eco_func_slow,$(TOP),$(TOP_ENV) STAGE=5_2_eco MODE=func CORNER=slow CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_top.func.sdc $(OPENROAD) flow/common/report_corner.tcl)
+	$(call run,eco_func_fast,$(TOP),$(TOP_ENV) STAGE=5_2_eco MODE=func CORNER=fast CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_top.func.sdc $(OPENROAD) flow/common/report_corner.tcl)
+	@cat $(TOP)/reports/eco_summary.txt $(TOP)/reports/5_2_eco_func_*_timing.txt
+
 # Fill, checks, database, DEF, netlist and GDS with the partitions' and SRAMs' layouts merged in, then
 # parasitics at every corner, timing in both modes and the picture
-$(TOP)/stamps/finish: FORCE $(TOP)/5_route.odb $(EVENT)/6_final.gds
-	$(call stamp,$(TOP)/5_route.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
+$(TOP)/stamps/finish: FORCE $(TOP)/5_2_eco.odb $(EVENT)/6_final.gds
+	$(call stamp,$(TOP)/5_2_eco.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
 	$(call run,finish,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/finish.tcl)

@@ -110,10 +110,65 @@ the router found more markers, not fewer. Across these runs the count after
 iteration 0 follows the global-route wire, not the local cell density, so
 the slot's problem is the amount of wire that crosses it.
 
+Where the wire goes
+-------------------
+
+The routed database of the chain trial (iteration 0 only) was read net by
+net, each net traced through its repair buffers to its driver and grouped by
+the registers at the ends of its cone. Two windows were measured: band A's
+center (x 1,100 to 1,300 um, y 500 to 600 um) and the slot's center (the
+same x, y 600 to 900 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - band A center (mm)
+     - slot center (mm)
+   * - events into the condition stage
+     - 22.1
+     - 10.4
+   * - ``evt_*`` from the partitions to the combine stage
+     - 19.3
+     - 9.8
+   * - level configuration into the condition stage
+     - 18.9
+     - 11.1
+   * - level configuration into the sequencer loop
+     - 0
+     - 65.2
+   * - sequencer loop
+     - 0
+     - 67.2
+   * - readback
+     - 5.9
+     - 41.7
+   * - configuration writes (``cfg_*`` and the top's strobes)
+     - 9.8
+     - 26.9
+   * - all nets
+     - 95.2
+     - 279.9
+
+Both windows carry 4.7 um of wire per um2, against 3.4 on average and 4.25
+in the densest 50 um bin of the partition, while their pin density is lower
+than the partition's. Markers rise from 67 per 50 um bin at 3.0 to 3.5 um of
+wire per um2 to 396 per bin above 5.0. The top's adjustments (met1 0.2,
+met2 0.15) let the global router fill 51 to 53% of met1's tracks in these
+windows, against 31% in the partition, which is why it reports no overflow.
+The level configuration, its readback and its writes make up about 43% of
+the wire in the hottest bins. The SRAM paths are under 1%.
+
 Fix
 ---
 
 The padding was withdrawn. The next run (top-route-3) is the chain RTL on
 top-route-1's settings with the detailed route capped at 8 iterations, to
 reach a verdict. Cutting the wire through the slot needs a change to the
-floorplan or the RTL structure, which is still open.
+floorplan or the RTL structure, which is still open. The candidates, by the
+wire they would take out of the hottest bins (estimates from the grouped
+wire): a region of its own for the condition stage with its 576 mask bits
+(about 160 mm), the level readback served from elsewhere than the slot
+(about 68 mm), and the partitions' ``evt_*`` and ``cfg_rdata`` folded per
+pair in band A (about 35 mm). A stricter global-route adjustment in the slot
+alone is a smaller step that needs no RTL change.

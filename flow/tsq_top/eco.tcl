@@ -63,22 +63,12 @@ proc terminals {net} {
   return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
 }
 
-# A copy of each wire, which belongs to no net, is kept to put the wire back exactly as routed.
-proc copy_wire {net} {
-  if {[$net getWire] eq "NULL"} {
-    return ""
-  }
-  set copy [odb::dbWire_create $::block]
-  $copy append [$net getWire]
-  return $copy
-}
-
 set clock_nets [dict create]
 foreach net [get_nets *] {
   foreach pin [get_pins -of_objects $net] {
     if {[sta::is_clock $pin]} {
       set db_net [sta::sta_to_db_net $net]
-      dict set clock_nets [$db_net getName] [list $db_net [terminals $db_net] [wire_shape $db_net] [copy_wire $db_net]]
+      dict set clock_nets [$db_net getName] [list $db_net [terminals $db_net] [wire_shape $db_net]]
       break
     }
   }
@@ -111,20 +101,23 @@ puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] cells
 # H-tree wires
 # The H-tree's nets are fixed wires that htree_route.tcl draws. That script extracts the block to read the
 # tree's parasitics, and an extraction rewrites the wires of every routed net, so it is not run again
-# here. A tool that drops or changes an H-tree wire gets it back from the copy instead.
-set htree_nets {}
+# here. A copy of each drawn wire, which belongs to no net, is kept instead, and a tool that drops or
+# changes an H-tree wire gets it back from the copy.
+set htree_copies [dict create]
 foreach driver_name {clock_htree_root clock_htree_center clock_htree_west clock_htree_east} {
   set net [[[$block findInst $driver_name] findITerm X] getNet]
   if {[$net getWire] eq "NULL" || [$net getWireType] ne "FIXED"} {
     error "[$net getName] has no fixed wire"
   }
-  lappend htree_nets [$net getName]
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set htree_copies [$net getName] $copy
 }
 
 set htree_restored 0
 proc restore_htree {} {
-  foreach name $::htree_nets {
-    lassign [dict get $::clock_nets $name] net pins shape copy
+  dict for {name copy} $::htree_copies {
+    lassign [dict get $::clock_nets $name] net pins shape
     if {[wire_shape $net] eq $shape} {
       continue
     }
@@ -277,53 +270,19 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 
-# Clock wires held for the router
-# The detailed router repairs its markers by moving the wires of any net that it does not take as fixed,
-# clock nets included. It takes a net as fixed when its wire begins with a fixed path, but it dropped 118
-# clock wires marked that way alone and wrote nothing back. Marked like the H-tree's nets, with the net's
-# wire type fixed as well, they stay as they are, as the H-tree's wires did beside 37 markers. The antenna
-# check stops on a net of that type (ANT-0016), so the type is set only while the router runs. Every clock
-# wire other than the H-tree's gets a fixed path of one point in front, which adds no shape, and goes back
-# to its copy at the end of the stage.
-set tech [ord::get_db_tech]
-set fixed_shapes [dict create]
-set wire_types [dict create]
-dict for {name record} $clock_nets {
-  lassign $record net pins shape copy
-  if {$copy eq "" || $name in $htree_nets} {
-    dict set fixed_shapes $name $shape
-    continue
-  }
-  dict set wire_types $name [$net getWireType]
-  odb::dbWire_destroy [$net getWire]
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath [$tech findLayer met1] FIXED
-  $encoder addPoint {*}[[[lindex [$net getITerms] 0] getInst] getLocation]
-  $encoder end
-  $encoder -delete
-  $wire append $copy
-  dict set fixed_shapes $name [wire_shape $net]
-}
-
 # The router can still stop on a pin of an untouched net that has lost its access point (DRT-1231). That
 # net's wires are then removed and the route runs again, at most ten times. A clock net stops the stage
 # instead, since the ECO leaves clock nets as routed.
-set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+# While the route stage leaves markers in the sequencer slot, the router would spend every iteration on
+# them, so it stops after iteration 1 here and the antenna rounds are skipped, as in the route stage.
+set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 1}]
 set drc_report $report_dir/eco_drc.rpt
 proc route_in_place {} {
   for {set attempt 1} {1} {incr attempt} {
-    dict for {name type} $::wire_types {
-      [lindex [dict get $::clock_nets $name] 0] setWireType FIXED
-    }
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::iterations -verbose 1} message]
     set text [utl::redirectStringEnd]
     puts -nonewline $text
-    dict for {name type} $::wire_types {
-      [lindex [dict get $::clock_nets $name] 0] setWireType $type
-    }
     if {!$failed} {
       restore_htree
       return
@@ -345,7 +304,7 @@ route_in_place
 # Antennas
 # Diodes that the repair puts on a clock net are taken out again before the route, so that the clock nets
 # stay as routed. Their nets stay in the antenna count.
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
 set diodes 0
 set clock_diodes 0
 for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $report_dir/eco_antennas.txt]} {incr round} {
@@ -369,7 +328,7 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $re
 }
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
 
-# Markers, unrouted nets and clock wires
+# Markers and unrouted nets
 set markers 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report r]
@@ -387,23 +346,21 @@ foreach net [$block getNets] {
   }
 }
 
-# Clock wires as routed
-# A clock wire that the router left alone goes back to its copy. One that it changed all the same keeps
-# the router's version, is listed, and its copy is dropped, for which the database warns that the wire
-# has no net.
+# Clock wires
+# The detailed router repairs a marker by moving whichever net in it is not fixed, clock nets included. A
+# wire that starts with a fixed path was left unrouted instead of kept, and rewriting every path of a
+# clock wire as fixed would need its patch rectangles, which Tcl cannot read back. Each clock net's wire is
+# therefore compared with its routed shape, and the ones that moved are listed for review. The copies of
+# the H-tree's wires go back to their nets, which leaves the database no wire without a net.
 set clock_rewired {}
 dict for {name record} $clock_nets {
-  lassign $record net pins shape copy
-  if {$copy eq ""} {
-    if {[$net getWire] ne "NULL"} {
-      lappend clock_rewired $name
-    }
-  } elseif {[wire_shape $net] eq [dict get $fixed_shapes $name]} {
-    $copy attach $net
-  } else {
+  lassign $record net pins shape
+  if {[wire_shape $net] ne $shape} {
     lappend clock_rewired $name
-    odb::dbWire_destroy $copy
   }
+}
+dict for {name copy} $htree_copies {
+  $copy attach [lindex [dict get $clock_nets $name] 0]
 }
 set channel [open $report_dir/eco_changes.txt a]
 foreach name $clock_rewired {
