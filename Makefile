@@ -326,7 +326,8 @@ $(TOP)/views/tsq_top.lef: $(TOP)/stamps/abstract
 	$(call run,abstract_fast,$(TOP),$(TOP_ENV) CORNER=fast $(OPENROAD) flow/tsq_top/abstract.tcl)
 	$(call run,abstract_typical,$(TOP),$(TOP_ENV) CORNER=typical $(OPENROAD) flow/tsq_top/abstract.tcl)
 
-# Feed points of the supply nets for the sign-off drop analysis; the fragment is committed
+# Feed points of the supply nets for the sign-off drop analysis; the fragment is committed, and the
+# sign-off target writes it again from the power grid that it built, so that it never lags the grid
 signoff/tsq_top.power.toml: $(TOP)/3_pdn.odb scripts/power_sources.tcl
 	$(call run,power_sources,$(TOP),ODB=$(TOP)/3_pdn.odb OUTPUT=$@ $(OPENROAD) scripts/power_sources.tcl)
 
@@ -382,7 +383,7 @@ timing-selftest:
 # project's own checks. Every step runs even when an earlier one fails, and the verdicts are collected in
 # build/signoff/verdicts.txt; the target fails if any of them did.
 .PHONY: signoff
-signoff: event-final final-top abstract-top
+signoff: event-final final-top abstract-top signoff/tsq_top.power.toml
 	@mkdir -p build/signoff
 	@status=0; : > build/signoff/verdicts.txt; \
 	for level in tsq_event tsq_top; do \

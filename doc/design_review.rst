@@ -62,8 +62,9 @@ First review
      - Capture flip-flops at each SRAM, a 4-entry queue, reads issued against
        a count that includes reads in flight.
      - bench ``workload`` (``drain_entries_per_cycle``); read path in flat
-       timing at ss, run top-trial-1: capture setup slack 4.18 to 4.67 ns on
-       all eight SRAMs (an estimate, typical-only SRAM view)
+       timing at ss and ff, run top-route-3: the SRAM read window keeps
+       0.363 ns of margin at its worst capture flop (an estimate,
+       typical-only SRAM view)
    * - R6
      - Without a mask, a range on channels 0 to 7 from 0x10 to 0x20 fires
        for 0x05 whenever channel 40 is 1.
@@ -84,28 +85,34 @@ First review
      - high
      - All SRAMs in R0, 60 um column gaps and row channels, a south strip for
        the sample buffers.
-     - global route of run top-trial-1: no overflow anywhere at 28% of the
-       tracks; detailed routing of the same run stopped with 26,146
-       violations, mostly in the sequencer slot, so still open
+     - global route of run top-route-3: no overflow anywhere, at 16 to 29%
+       of each layer's tracks; its detailed route, capped at nine
+       iterations, left 15,825 markers, in the sequencer slot and the middle
+       of band A and not in the SRAM channels, and in the routed chain
+       trial under 1% of the wire in the hottest bins is on SRAM paths
+       (runs/2026-12-24-top-spread.rst), so the SRAM field routes and the
+       slot is still open
    * - R9
      - A delay stage on the top's own branch puts it 2.2 ns after the
        partitions and needs about 900 hold buffers.
      - high
      - Balance from both measured latencies, padding only at the four taps
        in identical cells.
-     - flat timing of run top-trial-1 at ss: tap spread 302 ps, insertion
-       6.89 ns, skew 2.90 ns, all missed because the H-tree's nets were
-       routed off met4 and met5; hold buffers 0.72% of cell area (met);
-       still open
+     - flat timing of run top-route-3 at ss: tap spread 16.0 ps and
+       insertion 5.444 ns (met), skew 1.468 ns (missed, from the spread of
+       the top's own tree over the SRAM field, while the partitions'
+       registers lie within 0.25 ns); hold buffers 0.67% of cell area
+       (met); still open for skew
    * - R10
      - A binary level with a muxed 16-bit limit and a compare inside each
        step takes 14.4 ns for two steps against 12.2 ns.
      - medium
      - One-hot level, compares precomputed at the start of the cycle, only
        AND-OR selections in the loop.
-     - flat timing of run top-trial-1, routed and extracted at ss: +0.06 ns
-       from ``level_onehot`` to the counters; bench ``sequencer`` cases where
-       both samples of one cycle change level and step counters
+     - flat timing of run top-route-3, routed and extracted at ss: setup
+       met with +0.110 ns, worst at the sequencer's counter; bench
+       ``sequencer`` cases where both samples of one cycle change level and
+       step counters
    * - R11
      - Partition budgets counted from the tap hide hold misses at every
        partition input, since signoff counts from the mean arrival.
@@ -113,9 +120,9 @@ First review
      - Budgets against the mean arrival at the partition's registers, one set
        for all four placements.
      - partition SDC uses ``at_mean_arrival``; flat timing of run
-       top-trial-1 at ss and ff: input hold -0.096 ns at ``u_event1`` (ss)
-       and -0.053 ns at ``u_event0`` (ff), output setup -0.084 ns at
-       ``u_event1``, the others positive, so still open
+       top-route-3 at ss and ff in all four placements: input setup at least
+       +0.394 ns, input hold at least +0.493 ns, output setup at least
+       +1.654 ns and output hold at least +0.120 ns, all met
 
 Second review
 -------------

@@ -137,7 +137,9 @@ the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both resets are held
 high and both clocks run at 20 MHz. The chain lengths are printed by the scan
 shift simulation (``make scan-shift-top``). ``test_mode`` also opens every
 clock gate and bypasses both reset synchronizers, so the chip's test
-controller owns the resets while it is 1.
+controller owns the resets while it is 1. While ``test_mode`` is 0,
+``scan_out[7:0]`` are held at 0, and ``scan_out[11:8]`` follow the last
+flip-flops of the top's chains.
 
 State of the hand-off
 ---------------------

@@ -170,5 +170,11 @@ wire they would take out of the hottest bins (estimates from the grouped
 wire): a region of its own for the condition stage with its 576 mask bits
 (about 160 mm), the level readback served from elsewhere than the slot
 (about 68 mm), and the partitions' ``evt_*`` and ``cfg_rdata`` folded per
-pair in band A (about 35 mm). A stricter global-route adjustment in the slot
-alone is a smaller step that needs no RTL change.
+pair in band A (about 35 mm).
+
+A stricter global-route adjustment in the slot alone was tried on the
+clock-tree database of top-route-3 (met1 0.5, met2 0.4 and met3 0.2 in the
+box from (800, 490) to (1650, 960) um, 4 threads). The global router
+ended with 31,471 overflows and 4.35 m of wire after 50 extra iterations,
+so the slot's wire has nowhere else to go, and the trial was stopped before
+detailed routing.

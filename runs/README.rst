@@ -145,3 +145,14 @@ router's total. Area is the placed standard-cell area with taps.
      - 65,013 after iteration 0
      - 266,508 (placement)
      - 2026-12-24-top-spread.rst
+   * - top-route-3
+     - ``tsq_top``
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF FAIL (routing
+       open)
+     - +0.110
+     - 0
+     - +0.026
+     - 0
+     - 15,825 after iteration 8, 18,476 after the ECO
+     - 327,364
+     - 2026-12-24-top-route-3.rst
