@@ -99,9 +99,11 @@ Verdicts
     flat-timing: FAIL
     timing-selftest: PASS
     scan-shift-event: PASS
+    scan-shift-top: PASS
+    scan-shift-selftest: PASS
 
-The scan shift simulation of the top ran beside it on the same netlists and
-passed on all 12 chains. The top's failed checks have these causes:
+Flat timing fails on the skew alone. The top's scan shift simulation passed
+on all 12 chains. The top's failed checks have these causes:
 
 .. list-table::
    :header-rows: 1
