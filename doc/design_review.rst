@@ -62,9 +62,9 @@ First review
      - Capture flip-flops at each SRAM, a 4-entry queue, reads issued against
        a count that includes reads in flight.
      - bench ``workload`` (``drain_entries_per_cycle``); read path in flat
-       timing at ss and ff, run top-route-3: the SRAM read window keeps
-       0.363 ns of margin at its worst capture flop (an estimate,
-       typical-only SRAM view)
+       timing at ss and ff, run top-route-4: the SRAM read window keeps
+       0.077 ns of margin at ff and 0.357 ns at ss at its worst capture flop
+       (an estimate, typical-only SRAM view)
    * - R6
      - Without a mask, a range on channels 0 to 7 from 0x10 to 0x20 fires
        for 0x05 whenever channel 40 is 1.
@@ -85,32 +85,30 @@ First review
      - high
      - All SRAMs in R0, 60 um column gaps and row channels, a south strip for
        the sample buffers.
-     - global route of run top-route-3: no overflow anywhere, at 16 to 29%
+     - global route of run top-route-4: no overflow anywhere, at 12 to 30%
        of each layer's tracks; its detailed route, capped at nine
-       iterations, left 15,825 markers, in the sequencer slot and the middle
-       of band A and not in the SRAM channels, and in the routed chain
+       iterations, left 4,074 markers, in the middle of band A and the
+       sequencer slot and none in the SRAM channels, and in the routed chain
        trial under 1% of the wire in the hottest bins is on SRAM paths
-       (runs/2026-12-24-top-spread.rst), so the SRAM field routes and the
-       slot is still open
+       (runs/2026-12-24-top-spread.rst), so the SRAM field routes; the slot
+       is F1
    * - R9
      - A delay stage on the top's own branch puts it 2.2 ns after the
        partitions and needs about 900 hold buffers.
      - high
      - Balance from both measured latencies, padding only at the four taps
        in identical cells.
-     - flat timing of run top-route-3 at ss: tap spread 16.0 ps and
-       insertion 5.444 ns (met), skew 1.468 ns (missed, from the spread of
-       the top's own tree over the SRAM field, while the partitions'
-       registers lie within 0.25 ns); hold buffers 0.67% of cell area
-       (met); still open for skew
+     - flat timing of run top-route-4 at ss: tap spread 23.3 ps, insertion
+       5.092 ns and skew 0.678 ns, all met; hold buffers 0.63% of cell area
+       (met)
    * - R10
      - A binary level with a muxed 16-bit limit and a compare inside each
        step takes 14.4 ns for two steps against 12.2 ns.
      - medium
      - One-hot level, compares precomputed at the start of the cycle, only
        AND-OR selections in the loop.
-     - flat timing of run top-route-3, routed and extracted at ss: setup
-       met with +0.110 ns, worst at the sequencer's counter; bench
+     - flat timing of run top-route-4, routed and extracted at ss: setup
+       met with +0.128 ns, at the sequencer's counter and the readback; bench
        ``sequencer`` cases where both samples of one cycle change level and
        step counters
    * - R11
@@ -120,9 +118,9 @@ First review
      - Budgets against the mean arrival at the partition's registers, one set
        for all four placements.
      - partition SDC uses ``at_mean_arrival``; flat timing of run
-       top-route-3 at ss and ff in all four placements: input setup at least
-       +0.394 ns, input hold at least +0.493 ns, output setup at least
-       +1.654 ns and output hold at least +0.120 ns, all met
+       top-route-4 at ss and ff in all four placements: input setup at least
+       +1.593 ns, input hold at least +0.427 ns, output setup at least
+       +3.184 ns and output hold at least +0.029 ns, all met
 
 Second review
 -------------
@@ -199,3 +197,67 @@ Own review of the specification
      - In that mode ``trig_out[0]`` carries only the start pulse and
        ``arm_in[0]`` reads as 0 in conditions.
      - bench ``cascade``
+
+Review of the wider row 1 and the balanced top tree
+---------------------------------------------------
+
+Moving row 1's SRAMs and balancing the top's tree change the floorplan and the
+clock plan, so both changes were worked through the same way before run
+top-route-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The sequencer slot, 683 um wide between row 1's SRAMs with two 60 um
+       gaps, carried 4.7 um of routed wire per um2 against 3.4 in the
+       partition. Detailed routing left 15,825 markers after nine iterations
+       in run top-route-3, and spreading the logic at that width only moved
+       it into band A, which then overflowed.
+     - high
+     - Row 1's SRAMs sit 40 um from the west and east edges, which widens the
+       slot to 1,003 um, and the west ports move south of row 1. Global
+       placement targets a density of 0.38.
+     - run top-route-4: markers after the route stage's nine iterations
+       fell from 15,825 to 4,074, and an uncapped copy of its route reached
+       608 after iteration 16, so detailed routing is still open
+       (runs/2026-12-24-top-route-4.rst)
+   * - F2
+     - The top's tree spread its registers over 3.98 to 5.14 ns at ss and its
+       SRAM clock pins up to 5.44 ns in run top-route-3, 1.468 ns of skew
+       against 0.7 ns. The builder's near and far leaves differed by
+       0.46 ns, and routing the tree on met1 and met2 added up to 0.7 ns to
+       its longest nets.
+     - high
+     - Every leaf of the top's tree, and every clock gate, gets ``clkbuf_8``
+       stages until it is within half a stage of the latest leaf, and the
+       top's tree routes on met3 to met5.
+     - flat timing of run top-route-4 at ss: skew 0.678 ns against 0.7,
+       top registers 4.413 to 5.064 ns, SRAM clock pins 4.705 to 5.092 ns
+       (an estimate), partition registers 4.790 to 5.048 ns
+   * - F3
+     - The leaf stages of F2 raise the top's mean latency by about 0.5 ns.
+       R9 allows no padding on the top's branch, and the taps' eight-pad
+       limit in the tree stage could be reached.
+     - medium
+     - The stages sit below the branch buffer, inside the top's tree, and
+       only even out its leaves. The taps follow with six identical pads
+       (4.902 ns against the top's 4.904 ns at ss in the tree stage).
+     - tree stage of run top-route-4; flat timing of the same run: hold
+       buffers 0.63% of cell area, hold at least +0.029 ns at ff
+   * - F4
+     - The drain pins of columns 0 and 3 move with row 1's SRAMs, and so do
+       eight met4 feed points on the north edge. The committed supply feed
+       points would then miss the grid, as in run top-route-3's first IR
+       check.
+     - low
+     - ``make signoff`` writes the feed points from the grid, and the
+       committed copy is regenerated with the change.
+     - IR check of run top-route-4 with the regenerated feed points: 0.562%
+       (10.1 mV) at 143.1 mW

@@ -6,10 +6,11 @@ partitions and band A into the sequencer, are written into the SRAM field above
 it, and leave as the drain stream at the north edge. The floorplan follows that
 flow. The partitions sit in a row along the south edge, band A runs across the
 block above them, and the SRAM field fills the rest up to a narrow north band.
-The AHB-Lite slave and the scan ports are at the west edge and the cascade ports
-at the east edge, both level with band A. The scripts in ``flow/tsq_top`` build
-all of this by query (``floorplan.tcl``, ``pdn.tcl`` and ``place.tcl``), and the
-figures below are the ones that they print.
+The AHB-Lite slave and the scan ports are at the west edge, level with the
+partitions and band A, and the cascade ports at the east edge, level with band
+A. The scripts in ``flow/tsq_top`` build all of this by query (``floorplan.tcl``,
+``pdn.tcl`` and ``place.tcl``), and the figures below are the ones that they
+print.
 
 Outline
 -------
@@ -32,35 +33,35 @@ feeds them.
      - 0 to 10.88
      - input buffers of ``smp_d0`` and ``smp_d1``
    * - ``u_event0`` (R0)
-     - 227.70 to 703.80
-     - 10.88 to 486.88
+     - 222.18 to 701.04
+     - 10.88 to 489.60
      - channels 0 to 23
    * - ``u_event1`` (R0)
-     - 733.70 to 1,209.80
-     - 10.88 to 486.88
+     - 730.94 to 1,209.80
+     - 10.88 to 489.60
      - channels 24 to 47
    * - ``u_event2`` (MY)
-     - 1,239.70 to 1,715.80
-     - 10.88 to 486.88
+     - 1,239.70 to 1,718.56
+     - 10.88 to 489.60
      - channels 48 to 71
    * - ``u_event3`` (MY)
-     - 1,745.70 to 2,221.80
-     - 10.88 to 486.88
+     - 1,748.46 to 2,227.32
+     - 10.88 to 489.60
      - channels 72 to 95
    * - band A
      - 0 to 2,449.5
-     - 486.88 to 605.46
+     - 489.60 to 605.46
      - combine stage, partition port logic, ``cfg_*`` drivers, H-tree branches
    * - SRAM row 1
-     - west slot 139.84 to 822.94, east slot 1,626.56 to 2,309.66
+     - 40.02 to 723.12 and 1,726.38 to 2,409.48
      - 605.46 to 1,022.00
      - two SRAMs
    * - sequencer slot
-     - 883.20 to 1,566.30
+     - 723.12 to 1,726.38
      - 605.46 to 1,022.00
      - condition stage, sequencer loop, store pipeline, registers
    * - channel 1
-     - 139.84 to 2,309.66
+     - 40.02 to 2,409.48
      - 1,022.00 to 1,081.56
      - read capture of row 1
    * - SRAM row 2
@@ -80,18 +81,19 @@ feeds them.
      - 1,974.20 to 2,040.00
      - read capture of row 3, drain queue
    * - west strip
-     - 0 to 139.84
-     - above band A
+     - 0 to 222.18 beside the partitions, 0 to 40.02 beside row 1, 0 to 139.84
+       above it
+     - 10.88 to 2,040.0
      - AHB-Lite slave, crossing, ``hclk`` tree
    * - east strip
-     - 2,309.66 to 2,449.5
+     - 2,409.48 to 2,449.5 beside row 1, 2,309.66 to 2,449.5 above it
      - above band A
      - spare room beside the field; the cascade registers sit in band A
 
 Partitions
 ----------
 
-The partitions are the 476.1 um by 476.0 um abstract of ``tsq_event`` (1,035
+The partitions are the 478.86 um by 478.72 um abstract of ``tsq_event`` (1,041
 sites), placed in one row 4 rows above the south edge. The channels between them
 are 65 sites (29.9 um), the widest odd number of sites within the 30 um that the
 requirements allow. Both the row and the outline have an odd width in sites, so
@@ -118,18 +120,26 @@ sides. Each row's top edge lies 0.8 um above a multiple of the global router's
 6.9 um gcell, an alignment that routed cleanly where tops at 2.5 and 3.6 um
 overflowed. Rows are 69 gcells (476.1 um) apart, which leaves channels of
 59.56 um, and row 3 is the highest row that keeps 60 um for the north band. Band
-A is what remains between the partitions and row 1, 118.58 um.
+A is what remains between the partitions and row 1, 115.86 um.
+
+Row 1 is wider than the rows above it. Its two SRAMs sit 87 sites (40.02 um)
+from the west and east edges, so the sequencer slot between them is 1,003.26 um
+wide rather than 683.1 um with two 60 um gaps. With the SRAMs in the column
+positions of rows 2 and 3 the slot's logic carried 4.7 um of wire per um2 and
+did not route (runs/2026-12-24-top-spread.rst). The 40 um strips outside row 1
+still reach the SRAMs' edge pins, and the west ports were moved south of row 1.
 
 Slot assignment
 ~~~~~~~~~~~~~~~
 
 Column *j* of both banks holds channels 24j to 24j+23, which come from partition
 *j*, so we place column *j* above partition *j* as far as the slots allow. The
-partition centers are at x = 465.75, 971.75, 1,477.75 and 1,983.75 um, and the slot
-centers at 481.39 (west), 1,224.75 (middle) and 1,968.11 um (east). Columns 0 and 3
-of both banks take four of the six outer slots, 16 um off their partitions.
-Columns 1 and 2 share the two middle slots, 253 um off, and the two left over go
-to the outer slots on their own partition's side, 490 um off. Bank 0 fills rows 1
+partition centers are at x = 461.61, 970.37, 1,479.13 and 1,987.89 um, and the slot
+centers at 481.39 (west), 1,224.75 (middle) and 1,968.11 um (east) in rows 2 and 3
+and at 381.57 and 2,067.93 um in row 1. Columns 0 and 3 of both banks take four of
+the six outer slots, 20 to 80 um off their partitions. Columns 1 and 2 share the
+two middle slots, 254 um off, and the two left over go to the outer slots on their
+own partition's side, 489 um off. Bank 0 fills rows 1
 and 2 and bank 1 rows 2 and 3, so each bank's shared write address, chip select
 and capture enable span two rows rather than three.
 
@@ -141,10 +151,10 @@ and capture enable span two rows rather than three.
      - lower left corner (um)
    * - ``u_buffer.u_bank0_col0.u_macro``
      - row 1 west
-     - 139.84, 605.46
+     - 40.02, 605.46
    * - ``u_buffer.u_bank0_col3.u_macro``
      - row 1 east
-     - 1,626.56, 605.46
+     - 1,726.38, 605.46
    * - ``u_buffer.u_bank1_col0.u_macro``
      - row 2 west
      - 139.84, 1,081.56
@@ -231,13 +241,13 @@ edges, all on tracks, 1 um long.
    * - north
      - ``drn_data``, ``drn_valid``, ``drn_ready``
      - column *j*'s 24 channel bits and 8 timestamp bits in one group of 32 at a
-       1.84 um pitch, centered over the two SRAMs of that column (x = 481.4, 852.9,
-       1,596.5 and 1,968.1 um); valid and ready 1.84 um either side of the center line
+       1.84 um pitch, centered over the two SRAMs of that column (x = 431.5, 853.1,
+       1,596.4 and 2,018.0 um); valid and ready 1.84 um either side of the center line
    * - west
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``hresetn``, ``hclk``,
        then the AHB-Lite inputs and outputs
-     - in that order from south to north at a 2.72 um pitch, centered on band A
-       (y = 546.17 um), 391.3 to 701.4 um
+     - in that order from south to north at a 2.72 um pitch, the last 10 um below
+       row 1, 285.3 to 595.3 um
    * - east
      - ``arm_in[3:0]``, ``trig_out[3:0]``
      - from south to north at a 5.44 um pitch, centered on band A
@@ -260,9 +270,11 @@ placed and are legalized with it.
 
 The top's own logic clusters around the sequencer slot and the middle of band A.
 Repair adds about half again to the cells there, so global placement is timing
-driven, which repairs as it places, at a target density of 0.5. A plain placement
-at 0.6 ended near 0.85 in that region after repair and overflowed the global router
-three times as much.
+driven, which repairs as it places. A plain placement at 0.6 ended near 0.85 in
+that region after repair and overflowed the global router three times as much.
+The target density is 0.38. On the wider row 1 the first detailed routing pass
+left 44,600 markers at 0.45 and 41,000 at 0.38, and at 0.38 the logic spreads
+over the whole width of the slot (runs/2026-12-24-top-route-4.rst).
 
 Scan chains stay inside one clock domain. The sample domain's flops are split by x
 into the three chains of ``scan_in[10:8]``, the ``hclk`` domain's flops form the
@@ -368,19 +380,30 @@ trial's database the taps spread by 16 ps after detailed routing.
 
 The fifth branch leaves the center buffer through its own buffer and feeds the
 top's tree, which the tree builder makes from the top's registers (clustered by
-distance) and from each clock gate's registers. Three corrections follow. The
+distance) and from each clock gate's registers. Four corrections follow. The
 few registers that the builder hangs from an inner buffer move to the nearest
 leaf. Each SRAM's 32 read capture flops move to one leaf of their own at the
 depth of the builder's leaves, and the SRAM's ``clk1`` hangs from that leaf
 through one ``clkbuf_2``, so that the SRAM is clocked a little after its
-capture flops. The gated branches, which the builder does not balance, get
-``clkbuf_8`` stages ahead of their gates until their registers are within half
-a stage of the others.
+capture flops. The builder's leaves beside its trunk in the slot came 0.46 ns
+ahead of those at the far end of the north band, so every leaf gets ``clkbuf_8``
+stages ahead of it until it is within half a stage of the latest leaf. A read
+capture leaf counts at the midpoint of its flops and its ``clk1``. The gated
+branches, which the builder does not balance either, get the same stages ahead
+of their gates.
+
+The top's tree routes on met3 to met5, the layers that the tree stage's
+estimate assumes. In run top-route-3 it routed on met1 to met5 and came out
+mostly on met1 and met2, with about ten times the resistance. Its millimetre
+nets then arrived up to 0.7 ns later than placed, which made about half of that
+run's 1.468 ns of skew.
 
 The two sides of the split are then compared at ss: the tap plus the
 partition's own mean latency (1.80 ns in the partition's clock-tree views)
 against the mean arrival at the top's registers. In run top-trial-1 the taps
 arrived at 1.76 ns and the top's registers at 4.40 ns, so each tap got four
 identical ``clkbuf_16`` pads, which brought the partitions' side to 4.39 ns.
-The four tap arrivals then differed by 11 ps with placement parasitics. The
+The four tap arrivals then differed by 11 ps with placement parasitics. With
+the balanced leaves of run top-route-4 the top's registers arrive at 4.90 ns,
+and six pads at each tap bring the partitions' side to 4.90 ns. The
 ``hclk`` tree is built by the same tree builder near the west edge.

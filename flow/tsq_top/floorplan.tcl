@@ -96,6 +96,20 @@ array set slot_x {}
 foreach slot {west middle east} index {0 1 2} {
   set slot_x($slot) [expr {($field_first_site + $index * ($sram_sites + $gap_sites)) * $site_width}]
 }
+
+# Row 1 is wider
+# The sequencer slot carried 4.7 um of wire per um2 and did not route. Row 1's two SRAMs move out to 87
+# sites (40 um) from the west and east edges, which widens the logic between them from 803 to 1,003 um.
+# The strips left outside them still reach the SRAMs' edge pins and the west and east ports.
+set edge_strip_sites 87
+array set sram_x {}
+foreach row {1 2 3} {
+  foreach slot {west middle east} {
+    set sram_x($row,$slot) $slot_x($slot)
+  }
+}
+set sram_x(1,west) [expr {$edge_strip_sites * $site_width}]
+set sram_x(1,east) [expr {($die_sites - $edge_strip_sites - $sram_sites) * $site_width}]
 array set row_top {}
 set row_top(3) [expr {floor(($die_height - $north_band_min - $gcell_offset) / $gcell) * $gcell + $gcell_offset}]
 set row_top(2) [expr {$row_top(3) - $row_pitch_gcells * $gcell}]
@@ -137,8 +151,8 @@ foreach inst [instances_of $sram_master] {
   }
   set placed_slot($row,$slot) $name
   set y [expr {$row_top($row) - $sram_height}]
-  place_macro -macro_name $name -location [list $slot_x($slot) $y] -orientation R0 -exact
-  puts [format "floorplan: %s bank %d column %d in row %d %s at (%.2f, %.2f)" $name $bank $column $row $slot $slot_x($slot) $y]
+  place_macro -macro_name $name -location [list $sram_x($row,$slot) $y] -orientation R0 -exact
+  puts [format "floorplan: %s bank %d column %d in row %d %s at (%.2f, %.2f)" $name $bank $column $row $slot $sram_x($row,$slot) $y]
 }
 if {[array size placed_slot] != [array size sram_slot]} {
   error "[array size placed_slot] SRAMs placed in [array size sram_slot] slots"
@@ -155,9 +169,9 @@ cut_rows -halo_width_x [expr {6 * $site_width}] -halo_width_y $row_height
 # capture flops are placed into the channels by the placement stage. The south strip and the channels
 # between the partitions get the same treatment: logic there could reach band A only around the
 # partitions, so they are left to the sample input buffers, repair buffers and the clock trunk.
-set field_west $slot_x(west)
-set field_east [expr {$slot_x(east) + $sram_sites * $site_width}]
 foreach row {1 2} {
+  set field_west [expr {min($sram_x($row,west), $sram_x([expr {$row + 1}],west))}]
+  set field_east [expr {max($sram_x($row,east), $sram_x([expr {$row + 1}],east)) + $sram_sites * $site_width}]
   create_blockage -soft -region [list $field_west $row_top($row) $field_east [expr {$row_top([expr {$row + 1}]) - $sram_height}]]
 }
 foreach slot {west middle} {
@@ -225,7 +239,7 @@ for {set column 0} {$column < 4} {incr column} {
   set sum 0.0
   foreach bank {0 1} {
     lassign $sram_slot($bank,$column) row slot
-    set sum [expr {$sum + $slot_x($slot) + $sram_sites * $site_width / 2.0}]
+    set sum [expr {$sum + $sram_x($row,$slot) + $sram_sites * $site_width / 2.0}]
   }
   set column_center [expr {$sum / 2}]
   set group [concat [lrange $drain [expr {24 * $column}] [expr {24 * $column + 23}]] \
@@ -239,12 +253,12 @@ for {set column 0} {$column < 4} {incr column} {
 place_edge_pin drn_valid north [expr {$center - $pin_step}]
 place_edge_pin drn_ready north [expr {$center + $pin_step}]
 
-# West edge: scan and AHB-Lite ports centered on band A, from south to north
+# West edge: scan and AHB-Lite ports from south to north, ending 10 um below SRAM row 1
 set band_a_center [expr {$event_top + $band_a / 2}]
 set west [concat [bits scan_in] [bits scan_out] scan_en test_mode hresetn hclk hsel [bits htrans] hwrite \
   [bits hsize] hready [bits haddr] [bits hwdata] hreadyout hresp [bits hrdata]]
 set pin_pitch [expr {4 * 0.68}]
-set position [expr {$band_a_center - ([llength $west] - 1) / 2.0 * $pin_pitch}]
+set position [expr {$event_top + $band_a - 10.0 - ([llength $west] - 1) * $pin_pitch}]
 foreach port $west {
   place_edge_pin $port west $position
   set position [expr {$position + $pin_pitch}]
@@ -264,7 +278,7 @@ incr placed_pins [expr {[llength $drain] + 2 + 2 * 96 + 2}]
 if {$placed_pins != [llength [$block getBTerms]]} {
   error "pin plan covers $placed_pins of [llength [$block getBTerms]] ports"
 }
-puts [format "pins: %d placed, west and east centered at y %.2f" $placed_pins $band_a_center]
+puts [format "pins: %d placed, east centered at y %.2f" $placed_pins $band_a_center]
 
 # Scan flops
 replace_scan_flops scan_en

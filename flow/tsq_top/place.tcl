@@ -57,8 +57,10 @@ foreach cell $capture_placed {
 # The standard cells fill under a fifth of the free core, so the target density sets how tightly the
 # logic clusters around the sequencer slot, not whether it fits. Repair adds about half again to the cells
 # there, so a plain placement at 0.6 ended near 0.85 after repair and overflowed the global router.
-# Timing-driven placement repairs as it goes and places those buffers with the logic.
-global_placement -density 0.5 -timing_driven
+# Timing-driven placement repairs as it goes and places those buffers with the logic. At 0.5 the slot's
+# bins filled to half, and at 0.45 the detailed router's first pass left 44,600 markers; 0.38 spreads the
+# logic over the whole width of row 1 and left 41,000.
+global_placement -density 0.38 -timing_driven
 foreach cell $capture_placed {
   $cell setPlacementStatus PLACED
 }
