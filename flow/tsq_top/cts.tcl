@@ -143,10 +143,12 @@ foreach inst [$block getInsts] {
 foreach {name x y} $htree_plan {
   [$block findInst $name] setPlacementStatus FIRM
 }
+# Where a branch point falls on an SRAM, the builder's own avoidance pulls the buffer back toward its
+# parent and leaves a millimetre of wire below it, so the legalizer moves such buffers instead.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $buffer_cell \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 80 \
-  -apply_ndr none
+  -macro_clustering_max_diameter 150 -no_obstruction_aware -apply_ndr none
 puts "clock: tree builder on [llength $tree_nets] nets"
 foreach {name x y} $htree_plan {
   [$block findInst $name] setPlacementStatus PLACED
@@ -322,6 +324,61 @@ proc ungated_latency {} {
   return [mean $arrivals]
 }
 
+# Leaf balance
+# The tree builder's leaves beside its trunk in the slot come up to 0.7 ns ahead of those at the far end of
+# the north band. Each leaf gets clkbuf_8 stages ahead of its input until it is within half a stage of the
+# latest leaf. A read capture leaf counts at the midpoint of its flops and its SRAM's clk1, so that the
+# clkbuf_2 ahead of clk1 sits in the middle of the window. Some leaves drive only an SRAM's clk0.
+proc leaf_arrival {leaf} {
+  set net [[$leaf findITerm X] getNet]
+  set arrivals [register_arrivals $net]
+  foreach iterm [input_iterms $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend arrivals [pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  if {[regexp {^clock_leaf_read_(\d+)$} [$leaf getName] -> index]} {
+    return [expr {([mean $arrivals] + [pin_arrival clock_sram_read_$index/X]) / 2}]
+  }
+  return [mean $arrivals]
+}
+
+set leaves [lmap inst [$block getInsts] {expr {[regexp {^(clkbuf_leaf_.*clock_top_branch_regs|clock_leaf_read_\d+)$} [$inst getName]] ? $inst : [continue]}}]
+set leaf_target ""
+set leaf_stages 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set measured {}
+  foreach leaf $leaves {
+    set arrival [leaf_arrival $leaf]
+    if {$arrival ne ""} {
+      lappend measured $leaf $arrival
+    }
+  }
+  if {$leaf_target eq ""} {
+    set leaf_target [tcl::mathfunc::max {*}[dict values $measured]]
+  }
+  set added 0
+  foreach {leaf arrival} $measured {
+    set input [$leaf findITerm A]
+    set stages [expr {int(round(($leaf_target - $arrival) / 0.2))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      add_clock_cell sky130_fd_sc_hd__clkbuf_8 "[$leaf getName]_pad${pass}_$stage" [center_of $leaf] \
+        [$input getNet] A X [list $input]
+      incr added
+    }
+  }
+  incr leaf_stages $added
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "clock: leaves balanced to %.3f ns with %d stages" $leaf_target $leaf_stages]
+
 set target [ungated_latency]
 set padded 0
 set pad_stages 0
@@ -346,7 +403,7 @@ foreach gate [lmap inst [$block getInsts] {expr {[is_clock_gate $inst] ? $inst :
   }
 }
 puts [format "clock: ungated registers at %.3f ns, %d gates padded with %d stages" $target $padded $pad_stages]
-if {$pad_stages} {
+if {$pad_stages || $leaf_stages} {
   detailed_placement
   estimate_parasitics -placement
 }

@@ -132,7 +132,7 @@ proc restore_htree {} {
 }
 
 # Global route of the changes
-set_routing_layers -signal met1-met5 -clock met1-met5
+set_routing_layers -signal met1-met5 -clock met3-met5
 set_top_routing_adjustments
 global_route -start_incremental
 
@@ -142,7 +142,10 @@ global_route -start_incremental
 unset_case_analysis $test_controls
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 set_dont_use $delay_cells
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# Setup repair only sizes cells and swaps pins. Removing or adding a buffer makes the repair build the
+# merged net from its global route, which for one local net reached one pin of six, and the stage stopped
+# with RSZ-0074 (or crashed, without the incremental global route).
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
 unset_dont_use $delay_cells
 dict for {name inst} $clock_cells {
   $inst setDoNotTouch false

@@ -11,10 +11,11 @@ unset_case_analysis $test_controls
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Routing layers
-# The H-tree's nets are drawn on met4 and met5 by their own script. Every other net, the top's own clock
-# tree included, routes on met1 to met5.
+# The H-tree's nets are drawn on met4 and met5 by their own script. The top's own tree routes on met3 to
+# met5, as the tree stage estimates it. On met1 and met2 its millimetre nets came out up to 0.7 ns later
+# than placed, which made most of the clock skew.
 source flow/tsq_top/htree_route.tcl
-set_routing_layers -signal met1-met5 -clock met1-met5
+set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Global route
 set_top_routing_adjustments
