@@ -156,3 +156,54 @@ router's total. Area is the placed standard-cell area with taps.
      - 15,825 after iteration 8, 18,476 after the ECO
      - 327,364
      - 2026-12-24-top-route-3.rst
+   * - wide50
+     - ``tsq_top``
+     - detailed routing, stopped after iteration 0
+     - +0.308 (global route)
+     - not recorded
+     - -0.336 (global route)
+     - 0
+     - 51,596 after iteration 0
+     - not recorded
+     - 2026-12-24-top-route-4.rst
+   * - wide45
+     - ``tsq_top``
+     - detailed routing, stopped after iteration 0
+     - +1.686 (global route)
+     - not recorded
+     - -0.339 (global route)
+     - 0
+     - 44,626 after iteration 0
+     - not recorded
+     - 2026-12-24-top-route-4.rst
+   * - wide38
+     - ``tsq_top``
+     - detailed routing, stopped after iteration 0
+     - +1.492 (global route)
+     - not recorded
+     - -0.357 (global route)
+     - 0
+     - 41,006 after iteration 0
+     - not recorded
+     - 2026-12-24-top-route-4.rst
+   * - top-route-4
+     - ``tsq_top``
+     - ``make signoff`` from the floorplan: GDS, SIGNOFF FAIL (routing
+       open)
+     - +0.128
+     - 0
+     - +0.029
+     - 0
+     - 4,074 after iteration 8, 4,566 after the ECO
+     - 325,557
+     - 2026-12-24-top-route-4.rst
+   * - top-route-4b
+     - ``tsq_top``
+     - detailed routing without the cap, stopped at the end of the session
+     - +1.697 (global route)
+     - not recorded
+     - -0.357 (global route)
+     - 0
+     - 242 after iteration 22
+     - not recorded
+     - 2026-12-24-top-route-4.rst

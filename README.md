@@ -11,21 +11,21 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run top-route-3 (runs/2026-12-24-top-route-3.rst),
+The picture is the routed top of run top-route-4 (runs/2026-12-24-top-route-4.rst),
 with the four partitions along the south edge and the eight SRAMs above them.
-The dense patch in the middle of the lowest SRAM row is the sequencer slot.
+The dense patch between the two SRAMs of the lowest row is the sequencer slot.
 
 **Status: not signed off.** The event partition signs off: run event-eco-1
-gives SIGNOFF PASS in every check of the sign-off command, and a rebuild from
-a clean checkout (top-route-3) gave SIGNOFF PASS again. The top was
-built from a clean checkout to GDS in run top-route-3 and judged by the
-sign-off command. Its flat timing with extracted parasitics meets setup and
-hold in both modes at ss and ff, on that routing with its markers left, and
-its tap spread and insertion delay are within their limits. It does not sign off, because its detailed routing does
-not converge in the sequencer slot: the route stage is capped at nine
-iterations and leaves about 16,000 markers there, which also give the
-antenna and slew misses. The clock skew over the whole sample domain misses
-its limit. Every open item is in signoff/pending.
+gives SIGNOFF PASS in every check of the sign-off command, and the rebuilds of
+runs top-route-3 and top-route-4 gave SIGNOFF PASS again. The top was built to
+GDS in run top-route-4 and judged by the sign-off command. Its flat timing with
+extracted parasitics meets setup and hold in both modes at ss and ff, and its
+tap spread, insertion delay and skew are within their limits, all on a
+routing that still has markers. It does not sign off, because its detailed
+routing has not converged in the middle of band A and the sequencer slot: the
+route stage is capped at nine iterations and leaves 4,074 markers, which also
+give the antenna, LVS and slew misses. The read capture flops' clock slew at
+tt misses its limit. Every open item is in signoff/pending.
 
 ## Targets
 
@@ -41,15 +41,15 @@ its limit. Every open item is in signoff/pending.
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | event-eco-1 |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | event-eco-1 |
-| top global route | no overflow | 0, 3.06 m of wire | top-route-3 |
-| top routing | clean | 15,825 router markers after the capped route's last iteration, 18,476 after the ECO stage's router, all nets routed | top-route-3 |
-| setup and hold, flat, extracted | met | setup +0.110 ns at ss (sequencer counter), hold +0.315 ns at ss and +0.039 ns at ff in `func`, and met in `shift`; on the routed database with its markers left | top-route-3, flat timing |
-| tap spread at ss | at most 150 ps | 16.0 ps (taps at 2.598 to 2.614 ns) | top-route-3, clock figures |
-| insertion delay | at most 6.0 ns | 5.444 ns, at an SRAM clock pin (an estimate, typical SRAM view) | top-route-3, clock figures |
-| skew | at most 0.7 ns | 1.468 ns, from a top register at 3.976 ns to an SRAM clock pin at 5.444 ns; partition registers 4.441 to 4.693 ns | top-route-3, clock figures |
-| hold buffers | under 8% of cell area | 0.67% (583 cells over both levels) | top-route-3, hold-buffer share |
-| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.537% (9.67 mV) at 139.1 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | top-route-3, signoff ir |
-| scan chains | every flip-flop, flushed | all 12 chains pass in the final netlists (996 and 997 in each partition, 1,003, 1,003, 1,004 and 89 at the top), the partitions' chains through the `test_mode` gate | top-route-3, scan shift simulation |
+| top global route | no overflow | 0, 2.97 m of wire | top-route-4 |
+| top routing | clean | 4,074 router markers after the capped route's last iteration, 4,566 after the ECO stage's router, all nets routed | top-route-4 |
+| setup and hold, flat, extracted | met | setup +0.128 ns at ss (readback and sequencer), hold +0.301 ns at ss and +0.029 ns at ff in `func`, and met in `shift`; on the routed database with its markers left | top-route-4, flat timing |
+| tap spread at ss | at most 150 ps | 23.3 ps (taps at 2.946 to 2.969 ns) | top-route-4, clock figures |
+| insertion delay | at most 6.0 ns | 5.092 ns, at an SRAM clock pin (an estimate, typical SRAM view) | top-route-4, clock figures |
+| skew | at most 0.7 ns | 0.678 ns, from a read capture flop at 4.413 ns to an SRAM clock pin at 5.092 ns; top registers 4.413 to 5.064 ns, partition registers 4.790 to 5.048 ns | top-route-4, clock figures |
+| hold buffers | under 8% of cell area | 0.63% (544 cells over both levels) | top-route-4, hold-buffer share |
+| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.562% (10.1 mV) at 143.1 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | top-route-4, signoff ir |
+| scan chains | every flip-flop, flushed | all 12 chains pass in the final netlists (996 and 997 in each partition, 1,003, 1,003, 1,004 and 89 at the top), the partitions' chains through the `test_mode` gate | top-route-4, scan shift simulation |
 
 ## Layout of the repository
 
@@ -80,7 +80,12 @@ under `$PDK_ROOT`.
 | `make abstract-top` | the top's LEF and Liberty, one corner a session |
 | `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation and the self-tests of those checks |
 
-The test command is `make ci`, which `.ci/run` calls. `make signoff` takes
-about four hours at 8 threads. Run top-route-3 took a clean checkout through
-it, resumed twice while the top's scripts changed, and gave SIGNOFF PASS for
-the partition and SIGNOFF FAIL for the top (runs/2026-12-24-top-route-3.rst).
+The test command is `make ci`, which `.ci/run` calls. Run top-route-3 took
+a clean checkout through `make signoff` in about four hours, resumed twice
+while the top's scripts changed, and gave SIGNOFF PASS for the partition and
+SIGNOFF FAIL for the top (runs/2026-12-24-top-route-3.rst). Run top-route-4
+took the top again from its floorplan through `make final-top` and `make
+signoff` in the working build folder, where the partition's stages were up
+to date. The top's stages run on 7 threads and its route stage took 55
+minutes there. The partition's sign-off, the top's sign-off and the flat
+checks took about 45 minutes more.
