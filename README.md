@@ -16,15 +16,16 @@ with the four partitions along the south edge and the eight SRAMs above them.
 The dense patch between the two SRAMs of the lowest row is the sequencer slot.
 
 **Status: not signed off.** The event partition signs off: run event-eco-1
-gives SIGNOFF PASS in every check of the sign-off command, and the rebuilds of
-runs top-route-3 and top-route-4 gave SIGNOFF PASS again. The top was built to
+gives SIGNOFF PASS in every check of the sign-off command, run top-route-3
+rebuilt it from a clean checkout with SIGNOFF PASS again, and so did the
+sign-off run of top-route-4. The top was built to
 GDS in run top-route-4 and judged by the sign-off command. Its flat timing with
 extracted parasitics meets setup and hold in both modes at ss and ff, and its
 tap spread, insertion delay and skew are within their limits, all on a
 routing that still has markers. It does not sign off, because its detailed
 routing has not converged in the middle of band A and the sequencer slot: the
 route stage is capped at nine iterations and leaves 4,074 markers, which also
-give the antenna, LVS and slew misses. The read capture flops' clock slew at
+give the LVS and slew misses, and it skips the antenna rounds. The read capture flops' clock slew at
 tt misses its limit. Every open item is in signoff/pending.
 
 ## Targets
