@@ -226,7 +226,8 @@ top-route-4.
        placement targets a density of 0.38.
      - run top-route-4: markers after the route stage's nine iterations
        fell from 15,825 to 4,074, and an uncapped copy of its route reached
-       242 after iteration 22, so detailed routing is still open
+       177 after iteration 24 and 251 after iteration 27, so detailed
+       routing is still open
        (runs/2026-12-24-top-route-4.rst)
    * - F2
      - The top's tree spread its registers over 3.98 to 5.14 ns at ss and its

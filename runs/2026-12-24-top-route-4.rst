@@ -205,7 +205,14 @@ unfinished routing except ``clocks``:
 
 The clock slew misses lie on the read capture flops. Each SRAM's 32 flops sit
 straight above their ``dout1`` pins along 510 um of the SRAM's north edge and
-hang from one ``clkbuf_16`` leaf, which the next run should split.
+hang from one ``clkbuf_16`` leaf. A trial of the tree stage alone on
+top-route-4's placed database, with four leaves of 8 flops per SRAM on the
+same parent net, brought the capture flops' worst slew at tt from 192 to 87 ps
+with placement parasitics, and kept every ``clk1`` after its flops (by 0.085
+ns at ff). It moved the 510 um of wire onto the parents, though, and two of
+them then drove 36 clock pins over the 0.5 ns slew limit at ss, so it was not
+taken, and 40 pins behind the configuration clock gates stayed over 150 ps at
+tt.
 
 Flat timing and clock figures
 -----------------------------
@@ -261,6 +268,11 @@ first nine iterations gave the same counts. After that:
      - 20
      - 21
      - 22
+     - 23
+     - 24
+     - 25
+     - 26
+     - 27
    * - markers
      - 3,335
      - 2,038
@@ -276,9 +288,15 @@ first nine iterations gave the same counts. After that:
      - 354
      - 298
      - 242
+     - 242
+     - 177
+     - 2,739
+     - 377
+     - 251
 
-Each iteration took 3 to 7 minutes. The table ends where the route stood
-when this record was written, and the end of the session stops the run, so
+The count jumped twice, at iterations 17 and 25, and fell back within two
+iterations each time. Each iteration took 3 to 12 minutes, the later ones the
+longest. The table ends where the route stood when this record was written, and the end of the session stops the run, so
 its antenna rounds, ECO stage, finish and sign-off were not reached. The
 committed route stage keeps its cap of nine iterations until an uncapped run
 has been taken to GDS.

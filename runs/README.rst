@@ -204,6 +204,6 @@ router's total. Area is the placed standard-cell area with taps.
      - not recorded
      - -0.357 (global route)
      - 0
-     - 242 after iteration 22
+     - 251 after iteration 27 (177 after iteration 24)
      - not recorded
      - 2026-12-24-top-route-4.rst
