@@ -99,3 +99,9 @@ top_layer = "met5"
 [[goal]]
 figure = "bench_eval_samples_per_cycle"
 min = 2.0
+
+# Outline at RTL freeze: 2,449.5 um by 2,040.0 um (1.2:1), set by the SRAM field and the
+# partition row, as the specification's section Outline derives it
+[[goal]]
+figure = "die_area_um2"
+max = 4997000
