@@ -203,12 +203,19 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $moved registers moved from inner levels to leaves"
 
-# Read capture leaves
+# Read capture subtrees
 # Each SRAM's read data is valid from the falling edge to just after the next rising edge, so its clk1 and
-# the flops that capture its dout1 share one leaf. The leaf is a sibling of the builder's leaf nearest the
-# flops' center, at the same depth, and drives the 32 flops and, through one clkbuf_2 beside the pin, clk1,
-# so that the SRAM is clocked a little after its capture flops and never before them. The write clock clk0,
-# low on the SRAM's west edge, joins the builder's leaf nearest to it.
+# the flops that capture its dout1 hang from one read buffer of their own. The 32 flops span about 510 um
+# of the SRAM's north edge, and one leaf for all of them gave 183 ps of clock slew at typical, so the read
+# buffer drives four leaves of 8 flops each. The leaf nearest clk1 also drives, through one clkbuf_2 beside
+# the pin, clk1, so that the SRAM is clocked a little after its capture flops and never before them. The
+# write clock clk0, low on the SRAM's west edge, joins the builder's leaf nearest to it.
+#
+# The read buffer sits beside the builder's buffer that drives the leaf nearest the flops, on that buffer's
+# input. The flops are then as many stages from the root as the builder's leaves, and the wire down to the
+# channel hangs from the read buffer alone. Four leaves hung from the builder's buffer itself took its net
+# to 0.64 ns at slow, over the 0.5 ns slew limit.
+set read_group_size 8
 set index 0
 foreach sram $srams {
   set registers [capture_registers $sram]
@@ -216,19 +223,27 @@ foreach sram $srams {
     error "[$sram getName]: [llength $registers] read capture flops, expected 32"
   }
   set clock_pins [lmap cell $registers {$cell findITerm CLK}]
-  set center [group_center [located $clock_pins]]
-  set sibling [nearest_leaf $center $leaves]
-  set parent_net [[$sibling findITerm A] getNet]
-  set read_leaf [add_clock_cell $buffer_cell clock_leaf_read_$index $center $parent_net A X $clock_pins]
+  set sibling [nearest_leaf [group_center [located $clock_pins]] $leaves]
+  set parent [clock_driver [[$sibling findITerm A] getNet]]
+  set read_buffer [add_clock_cell $buffer_cell clock_read_$index [center_of $parent] \
+    [[$parent findITerm A] getNet] A X {}]
+  set read_net [[$read_buffer findITerm X] getNet]
+  set read_leaves {}
+  foreach group [split_by_location [located $clock_pins] $read_group_size] {
+    lappend read_leaves [add_clock_cell $buffer_cell clock_leaf_read_${index}_[llength $read_leaves] \
+      [group_center $group] $read_net A X [lmap item $group {lindex $item 0}]]
+  }
   set pin_box [[$sram findITerm clk1] getBBox]
   set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2 * $row_step}]]
+  set read_leaf [nearest_leaf $location $read_leaves]
   set delay [add_clock_cell sky130_fd_sc_hd__clkbuf_2 clock_sram_read_$index $location \
     [[$read_leaf findITerm X] getNet] A X {}]
   [$sram findITerm clk1] connect [[$delay findITerm X] getNet]
   set pin_box [[$sram findITerm clk0] getBBox]
   set write_leaf [nearest_leaf [list [$pin_box xMin] [$pin_box yMin]] $leaves]
   [$sram findITerm clk0] connect [[$write_leaf findITerm X] getNet]
-  puts "clock: [$sram getName] read on clock_leaf_read_$index beside [$sibling getName], write on [$write_leaf getName]"
+  puts "clock: [$sram getName] read on clock_read_$index beside [$parent getName], clk1 from [$read_leaf getName],\
+    write on [$write_leaf getName]"
   incr index
 }
 
@@ -274,6 +289,9 @@ save_checkpoint 4_cts_tree
 # The partition's side is the tap plus the partition's own tree, which its timing view carries in every
 # arc, and the top's side is its branch. Both are read at the slow corner from the mean arrival at the
 # registers. The top's side is expected to be the later one, and any padding goes at the four taps.
+# The taps take whole clkbuf_16 stages of about 0.2 ns, so they are padded first, against the latest leaf
+# of the top's tree, and the leaves are then padded to the later of that leaf and the partitions' side.
+# Padding the leaves first can leave the sides up to half a tap stage apart, 0.09 ns on one placement.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -317,18 +335,93 @@ proc top_register_latency {} {
 proc ungated_latency {} {
   set arrivals {}
   foreach inst [$::block getInsts] {
-    if {[regexp {^(clkbuf_leaf_.*clock_top_branch_regs|clock_leaf_read_\d+)$} [$inst getName]]} {
+    if {[regexp {^(clkbuf_leaf_.*clock_top_branch_regs(_split\d)*|clock_leaf_read_\d+_\d+)$} [$inst getName]]} {
       lappend arrivals {*}[register_arrivals [[$inst findITerm X] getNet]]
     }
   }
   return [mean $arrivals]
 }
 
+# Slow clock nets
+# Behind the configuration clock gates the builder hangs 11 to 15 flops, spread over up to 300 um of the
+# sequencer slot, from one clkbuf_16, the largest clock buffer, and the wire alone gave up to 155 ps of
+# clock slew at typical. A few of its upper buffers drive a dozen leaves over half a millimetre and went
+# over the 0.5 ns slew limit at slow. Every buffer whose registers or SRAM clock pins see more than 0.2 ns
+# at slow (about 130 ps at typical), or whose buffer and gate inputs see more than 0.4 ns, has its loads
+# split by location between itself and a copy on the same input, so no load changes depth. The H-tree
+# keeps its planned cells.
+proc sink_location {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [center_of [$iterm getInst]]
+}
+
+proc pin_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set sink_slew_limit 0.2
+set buffer_slew_limit 0.4
+set split_nets 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  sta::worst_slack_cmd max
+  set slow_drivers {}
+  foreach inst [$block getInsts] {
+    if {![string match *__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {^(clock_htree_|clock_top_branch$)} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set slow 0
+    foreach iterm [input_iterms $net] {
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        continue
+      }
+      lappend loads $iterm
+      set sink [expr {[is_register $load] || [[$load getMaster] getName] eq $sram_master}]
+      if {[pin_slew $iterm] > ($sink ? $sink_slew_limit : $buffer_slew_limit)} {
+        set slow 1
+      }
+    }
+    if {$slow && [llength $loads] > 1} {
+      lappend slow_drivers [list $inst $loads [tcl::mathfunc::max {*}[lmap iterm $loads {pin_slew $iterm}]]]
+    }
+  }
+  if {![llength $slow_drivers]} {
+    break
+  }
+  foreach item $slow_drivers {
+    lassign $item driver loads worst
+    set located_loads [lmap iterm $loads {concat [list $iterm] [sink_location $iterm]}]
+    lassign [split_by_location $located_loads [expr {([llength $loads] + 1) / 2}]] kept moved
+    lassign [group_center $kept] x y
+    set master [$driver getMaster]
+    $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    add_clock_cell [$master getName] "[$driver getName]_split$pass" [group_center $moved] \
+      [[$driver findITerm A] getNet] A X [lmap item $moved {lindex $item 0}]
+    puts [format "clock: %s split at %.3f ns, %d and %d loads" [$driver getName] $worst [llength $kept] [llength $moved]]
+    incr split_nets
+  }
+  estimate_parasitics -placement
+}
+puts "clock: $split_nets clock nets split"
+
 # Leaf balance
 # The tree builder's leaves beside its trunk in the slot come up to 0.7 ns ahead of those at the far end of
 # the north band. Each leaf gets clkbuf_8 stages ahead of its input until it is within half a stage of the
-# latest leaf. A read capture leaf counts at the midpoint of its flops and its SRAM's clk1, so that the
-# clkbuf_2 ahead of clk1 sits in the middle of the window. Some leaves drive only an SRAM's clk0.
+# latest leaf. A read buffer counts as one leaf, at the midpoint of its SRAM's capture flops and clk1, so
+# that the clkbuf_2 ahead of clk1 sits in the middle of the window, and its stages go ahead of the read
+# buffer, so all four read leaves keep the same delay. Some leaves drive only an SRAM's clk0.
 proc leaf_arrival {leaf} {
   set net [[$leaf findITerm X] getNet]
   set arrivals [register_arrivals $net]
@@ -341,16 +434,13 @@ proc leaf_arrival {leaf} {
   if {![llength $arrivals]} {
     return ""
   }
-  if {[regexp {^clock_leaf_read_(\d+)$} [$leaf getName] -> index]} {
+  if {[regexp {^clock_read_(\d+)$} [$leaf getName] -> index]} {
     return [expr {([mean $arrivals] + [pin_arrival clock_sram_read_$index/X]) / 2}]
   }
   return [mean $arrivals]
 }
 
-set leaves [lmap inst [$block getInsts] {expr {[regexp {^(clkbuf_leaf_.*clock_top_branch_regs|clock_leaf_read_\d+)$} [$inst getName]] ? $inst : [continue]}}]
-set leaf_target ""
-set leaf_stages 0
-for {set pass 0} {$pass < 2} {incr pass} {
+proc leaf_arrivals {leaves} {
   set measured {}
   foreach leaf $leaves {
     set arrival [leaf_arrival $leaf]
@@ -358,8 +448,46 @@ for {set pass 0} {$pass < 2} {incr pass} {
       lappend measured $leaf $arrival
     }
   }
-  if {$leaf_target eq ""} {
-    set leaf_target [tcl::mathfunc::max {*}[dict values $measured]]
+  return $measured
+}
+
+set leaves [lmap inst [$block getInsts] {expr {[regexp {^(clkbuf_leaf_.*clock_top_branch_regs(_split\d)*|clock_read_\d+)$} [$inst getName]] ? $inst : [continue]}}]
+set measured [leaf_arrivals $leaves]
+set latest_leaf [tcl::mathfunc::max {*}[dict values $measured]]
+
+set event_latency [read_figure $event_view_dir/tsq_event_clock_$corner_lib(slow).txt latency_mean_ns]
+set tap_pins [lmap cell $tap_cells {expr {"[$cell getName]/X"}}]
+set event_side [expr {[mean [lmap pin $tap_pins {pin_arrival $pin}]] + $event_latency}]
+puts [format "clock: at slow the partitions' registers see %.3f ns (%.3f inside), the top's latest leaf %.3f ns" \
+  $event_side $event_latency $latest_leaf]
+
+# Padding at the taps
+# One clkbuf_16 at a time goes in ahead of every tap, until the partitions' side is within half a stage
+# of the top's latest leaf. The four taps always carry the same cells.
+set pads 0
+while {$latest_leaf - $event_side > 0.1 && $pads < 8} {
+  foreach cell $tap_cells {
+    set input [$cell findITerm A]
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMax] + $row_step / 2}]
+    set pad [add_clock_cell $buffer_cell "[$cell getName]_pad$pads" [list $x $y] [$input getNet] A X [list $input]]
+  }
+  incr pads
+  estimate_parasitics -placement
+  set previous $event_side
+  set event_side [expr {[mean [lmap pin $tap_pins {pin_arrival $pin}]] + $event_latency}]
+  puts [format "clock: %d pads at each tap, the partitions' side at %.3f ns" $pads $event_side]
+  if {$event_side - $previous < 0.05} {
+    error "a pad stage added only [format %.3f [expr {$event_side - $previous}]] ns"
+  }
+}
+
+set leaf_target [expr {max($latest_leaf, $event_side)}]
+set leaf_stages 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  if {$pass} {
+    set measured [leaf_arrivals $leaves]
   }
   set added 0
   foreach {leaf arrival} $measured {
@@ -403,56 +531,39 @@ foreach gate [lmap inst [$block getInsts] {expr {[is_clock_gate $inst] ? $inst :
   }
 }
 puts [format "clock: ungated registers at %.3f ns, %d gates padded with %d stages" $target $padded $pad_stages]
-if {$pad_stages || $leaf_stages} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-set event_latency [read_figure $event_view_dir/tsq_event_clock_$corner_lib(slow).txt latency_mean_ns]
-set top_latency [top_register_latency]
-set tap_pins [lmap cell $tap_cells {expr {"[$cell getName]/X"}}]
-set event_side [expr {[mean [lmap pin $tap_pins {pin_arrival $pin}]] + $event_latency}]
-puts [format "clock: at slow the partitions' registers see %.3f ns (%.3f inside), the top's %.3f ns" \
-  $event_side $event_latency $top_latency]
-
-# Padding at the taps
-# One clkbuf_16 at a time goes in ahead of every tap, until the partitions' side is within half a stage
-# of the top's. The four taps always carry the same cells.
-set pads 0
-while {$top_latency - $event_side > 0.1 && $pads < 8} {
-  foreach cell $tap_cells {
-    set input [$cell findITerm A]
-    set box [$cell getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[$box yMax] + $row_step / 2}]
-    set pad [add_clock_cell $buffer_cell "[$cell getName]_pad$pads" [list $x $y] [$input getNet] A X [list $input]]
-  }
-  incr pads
-  estimate_parasitics -placement
-  set previous $event_side
-  set event_side [expr {[mean [lmap pin $tap_pins {pin_arrival $pin}]] + $event_latency}]
-  puts [format "clock: %d pads at each tap, the partitions' side at %.3f ns" $pads $event_side]
-  if {$event_side - $previous < 0.05} {
-    error "a pad stage added only [format %.3f [expr {$event_side - $previous}]] ns"
-  }
-}
-if {$event_side - $top_latency > 0.2} {
-  puts [format "clock: the partitions' side is %.3f ns later than the top's, which no pad on the taps can mend" \
-    [expr {$event_side - $top_latency}]]
-}
-if {$pads} {
+if {$pads || $pad_stages || $leaf_stages || $split_nets} {
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
 }
+
+set top_latency [top_register_latency]
+set event_side [expr {[mean [lmap pin $tap_pins {pin_arrival $pin}]] + $event_latency}]
+puts [format "clock: at slow the partitions' registers see %.3f ns, the top's %.3f ns" $event_side $top_latency]
+if {$event_side - $top_latency > 0.2} {
+  puts [format "clock: the partitions' side is %.3f ns later than the top's, which no pad on the taps can mend" \
+    [expr {$event_side - $top_latency}]]
+}
+
+# Read capture order
+# An estimate at slow on the placement. The read window script checks the routed design at both corners.
+set read_margin ""
+foreach sram $srams {
+  set latest [tcl::mathfunc::max {*}[lmap cell [capture_registers $sram] {pin_arrival "[$cell getName]/CLK"}]]
+  set margin [expr {[pin_arrival "[$sram getName]/clk1"] - $latest}]
+  puts [format "clock: %s clk1 %.3f ns after its latest capture flop" [$sram getName] $margin]
+  set read_margin [expr {$read_margin eq "" ? $margin : min($read_margin, $margin)}]
+}
+
 set channel [open $report_dir/cts_balance.txt w]
 puts $channel [format "event_internal_latency_ns %.3f" $event_latency]
 foreach pin $tap_pins {
   puts $channel [format "tap %s %.3f" $pin [pin_arrival $pin]]
 }
 puts $channel [format "event_side_ns %.3f" $event_side]
-puts $channel [format "top_side_ns %.3f" [top_register_latency]]
+puts $channel [format "top_side_ns %.3f" $top_latency]
 puts $channel "pads_per_tap $pads"
+puts $channel [format "read_clock_margin_ns %.3f" $read_margin]
 close $channel
 
 # Budgets after the tree
