@@ -279,8 +279,8 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/route.tcl)
 	@cat $(TOP)/reports/route_summary.txt
 
-# ECO on the routed database: the last setup and hold repair, routed again in place around the clock
-# nets, then its parasitics and timing at both corners
+# ECO on the routed database: the last slew, setup and hold repair, routed again in place around the
+# clock nets, then its parasitics and timing at both corners
 $(TOP)/stamps/eco: FORCE $(TOP)/5_route.odb
 	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl flow/tsq_top/eco.tcl $(TOP_COMMON))
 

@@ -1,4 +1,4 @@
-# ECO on the routed top: the last setup and hold repair, routed again in place around the clock nets
+# ECO on the routed top: the last slew, setup and hold repair, routed again in place around the clock nets
 source flow/common/session.tcl
 source flow/tsq_top/settings.tcl
 
@@ -74,12 +74,15 @@ foreach net [get_nets *] {
   }
 }
 
-# The repair must leave the clock nets alone. Their cells, drivers and sinks alike, are held through setup
-# repair, since resizing a register would move its clock pin. Hold repair only adds buffers ahead of data
-# pins, and it skips every pin of a held cell, so the cells are freed for it while the nets stay held.
+# The repair must leave the clock nets alone. They are held, and so are the cells that sit on clock nets
+# alone (buffers, inverters, diodes). A held cell takes no buffer ahead of its inputs (RSZ-3006), so
+# registers and clock gates stay free, and their cell families are kept from the repair instead, since
+# resizing a register would move its clock pin. Macros have no other sizes.
 # The holds end with the repair, because the antenna repair stops on a held net (ODB-0373).
 set held_nets {}
 set clock_cells [dict create]
+set clocked_cells [dict create]
+set clocked_families {}
 dict for {name record} $clock_nets {
   set net [lindex $record 0]
   if {![$net isDoNotTouch]} {
@@ -88,15 +91,31 @@ dict for {name record} $clock_nets {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$inst isDoNotTouch]} {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set data_pin 0
+    foreach pin [$inst getITerms] {
+      set other [$pin getNet]
+      if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND} && ![dict exists $clock_nets [$other getName]]} {
+        set data_pin 1
+      }
+    }
+    set master [$inst getMaster]
+    if {!$data_pin} {
       dict set clock_cells [$inst getName] $inst
+    } elseif {![$master isBlock]} {
+      dict set clocked_cells [$inst getName] [$master getName]
+      lappend clocked_families "*/[regsub {_[0-9]+$} [$master getName] {_*}]"
     }
   }
 }
 dict for {name inst} $clock_cells {
   $inst setDoNotTouch true
 }
-puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] cells on them held"
+set clocked_families [lsort -unique $clocked_families]
+puts "eco: [dict size $clock_nets] clock nets held, with the [dict size $clock_cells] cells on them alone"
+puts "eco: [dict size $clocked_cells] registers and clock gates kept at their sizes ($clocked_families)"
 
 # H-tree wires
 # The H-tree's nets are fixed wires that htree_route.tcl draws. That script extracts the block to read the
@@ -136,21 +155,40 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 set_top_routing_adjustments
 global_route -start_incremental
 
-# Setup and hold repair
+# Signal wires set aside
+# On a routed design repair_timing estimates every net that it changes from the global route, and a
+# merged net after a buffer removal reached one of its six pins there (RSZ-0074). The wires of the signal
+# nets are therefore detached for the repair, which then estimates changed nets from placement and keeps
+# the extracted parasitics of all others. Each wire goes back to its net if the net still has the same
+# pins, and is destroyed otherwise.
+set signal_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  dict set signal_wires [$net getName] [list $wire [terminals $net]]
+  $wire detach
+}
+if {[design_is_routed]} {
+  error "signal wires still attached, repair would use the global route"
+}
+puts "eco: [dict size $signal_wires] signal wires set aside"
+
+# Slew, capacitance and fanout repair
 # As in the route stage, the test controls are freed so that repair also sees the shift paths, and delay
 # cells serve hold repair only.
 unset_case_analysis $test_controls
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 set_dont_use $delay_cells
-# Setup repair only sizes cells and swaps pins. Removing or adding a buffer makes the repair build the
-# merged net from its global route, which for one local net reached one pin of six, and the stage stopped
-# with RSZ-0074 (or crashed, without the incremental global route).
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+set_dont_use [get_lib_cells $clocked_families]
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup and hold repair
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 unset_dont_use $delay_cells
-dict for {name inst} $clock_cells {
-  $inst setDoNotTouch false
-}
 repair_timing -hold -hold_margin 0.05
+unset_dont_use [get_lib_cells $clocked_families]
 set_case_analysis 0 $test_controls
 
 dict for {name record} $clock_nets {
@@ -159,11 +197,39 @@ dict for {name record} $clock_nets {
     error "repair changed the pins of clock net $name"
   }
 }
+dict for {name master} $clocked_cells {
+  if {[[[$block findInst $name] getMaster] getName] ne $master} {
+    error "repair resized $name, which is on a clock net"
+  }
+}
 foreach net $held_nets {
   $net setDoNotTouch false
 }
+dict for {name inst} $clock_cells {
+  $inst setDoNotTouch false
+}
 set slacks_repaired [corner_slacks]
 puts "eco: after repair, $slacks_repaired"
+
+# Signal wires back
+# A wire is dropped from its net where the net remains, since destroying a wire without a net draws a
+# warning (ODB-0062).
+set wires_restored 0
+set wires_dropped 0
+dict for {name record} $signal_wires {
+  lassign $record wire pins
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    $wire attach $net
+    if {[terminals $net] eq $pins} {
+      incr wires_restored
+      continue
+    }
+  }
+  odb::dbWire_destroy $wire
+  incr wires_dropped
+}
+puts "eco: $wires_restored signal wires put back, $wires_dropped dropped with their nets' changes"
 
 # Changes
 # A cell is new, resized, or rewired when the repair moved its pins to other nets (pin swaps, buffers
@@ -186,6 +252,11 @@ foreach inst [$block getInsts] {
 }
 set removed [lmap name [dict keys $routed] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
 set hold_buffers [llength [lmap inst $added {expr {[string match hold* [$inst getName]] ? $inst : [continue]}}]]
+proc is_buffer {master} {
+  return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]
+}
+set buffers_added [llength [lmap inst $added {expr {[is_buffer [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+set buffers_removed [llength [lmap name $removed {expr {[is_buffer [lindex [dict get $routed $name] 0]] ? $name : [continue]}}]]
 set channel [open $report_dir/eco_changes.txt w]
 foreach inst $added {
   puts $channel "added [$inst getName] [[$inst getMaster] getName]"
@@ -200,7 +271,7 @@ foreach name $removed {
   puts $channel "removed $name"
 }
 close $channel
-puts "eco: [llength $added] cells added ($hold_buffers hold buffers), [llength $resized] resized, [llength $rewired] rewired, [llength $removed] removed"
+puts "eco: [llength $added] cells added ($buffers_added buffers, $hold_buffers for hold), [llength $resized] resized, [llength $rewired] rewired, [llength $removed] removed ($buffers_removed buffers)"
 
 # Legalization
 # Only new and resized cells may move. A rewired cell keeps its footprint, and every other cell is locked
@@ -276,9 +347,8 @@ puts "eco: [dict size $touched] nets routed again"
 # The router can still stop on a pin of an untouched net that has lost its access point (DRT-1231). That
 # net's wires are then removed and the route runs again, at most ten times. A clock net stops the stage
 # instead, since the ECO leaves clock nets as routed.
-# While the route stage leaves markers in the sequencer slot, the router would spend every iteration on
-# them, so it stops after iteration 1 here and the antenna rounds are skipped, as in the route stage.
-set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 1}]
+# The router runs to its own end iteration and up to three antenna rounds follow, as in the route stage.
+set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set drc_report $report_dir/eco_drc.rpt
 proc route_in_place {} {
   for {set attempt 1} {1} {incr attempt} {
@@ -307,7 +377,7 @@ route_in_place
 # Antennas
 # Diodes that the repair puts on a clock net are taken out again before the route, so that the clock nets
 # stay as routed. Their nets stay in the antenna count.
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set diodes 0
 set clock_diodes 0
 for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $report_dir/eco_antennas.txt]} {incr round} {
@@ -383,11 +453,14 @@ foreach inst [$block getInsts] {
 
 set channel [open $report_dir/eco_summary.txt w]
 puts $channel "cells_added [llength $added]"
+puts $channel "buffers_added $buffers_added"
 puts $channel "hold_buffers $hold_buffers"
 puts $channel "diodes $diodes"
 puts $channel "cells_resized [llength $resized]"
 puts $channel "cells_rewired [llength $rewired]"
 puts $channel "cells_removed [llength $removed]"
+puts $channel "buffers_removed $buffers_removed"
+puts $channel "signal_wires_dropped $wires_dropped"
 puts $channel "nets_rerouted [dict size $touched]"
 puts $channel "clock_nets [dict size $clock_nets]"
 puts $channel "clock_wires_changed [llength $clock_rewired]"
@@ -402,5 +475,8 @@ dict for {key value} $slacks_before {
 }
 close $channel
 puts "eco: [exec cat $report_dir/eco_summary.txt]"
+if {$unrouted} {
+  error "$unrouted nets left unrouted"
+}
 
 save_checkpoint 5_2_eco
