@@ -58,12 +58,10 @@ write_guides $build_dir/5_route.guide
 save_checkpoint 5_1_grt
 
 # Detailed route
-# The top's detailed routing has not converged in the sequencer slot yet, so the stage stops after 8
-# iterations and skips the antenna rounds, each of which starts the router again. That gives a routed
-# database and a verdict in bounded time, and the run record counts the markers left. DROUTE_END_ITER and
-# ANTENNA_ROUNDS override both.
-set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 8}]
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
+# The router runs to its own end iteration, and up to three antenna rounds follow it. DROUTE_END_ITER and
+# ANTENNA_ROUNDS override both for trials, and a run record then says so.
+set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set drc_report $report_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 

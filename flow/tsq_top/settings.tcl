@@ -3,8 +3,8 @@
 # The top routes on met5 as well, which the partitions leave free.
 set max_routing_layer met5
 
-# The top's stages run on 7 threads, pinned so that a run repeats exactly.
-set thread_count 7
+# The top's stages run on 10 threads, pinned so that a run repeats exactly.
+set thread_count 10
 
 # SRAM views
 # The flow reads the run-time copies that sram_views.tcl writes, never the kit's own files.
