@@ -331,6 +331,32 @@ $(TOP)/views/tsq_top.lef: $(TOP)/stamps/abstract
 signoff/tsq_top.power.toml: $(TOP)/3_pdn.odb scripts/power_sources.tcl
 	$(call run,power_sources,$(TOP),ODB=$(TOP)/3_pdn.odb OUTPUT=$@ $(OPENROAD) scripts/power_sources.tcl)
 
+# Floorplan targets of the top on its floorplan and on its routed database
+.PHONY: check-floorplan-top check-floorplan-top-selftest
+check-floorplan-top: $(TOP)/2_floorplan.odb $(TOP)/6_final.odb
+	$(call run,check_top_floorplan,$(TOP),CHECK_STAGE=floorplan CHECK_INPUT=$(TOP)/2_floorplan.odb $(OPENROAD) scripts/check_top_floorplan.tcl)
+	$(call run,check_top_routed,$(TOP),CHECK_STAGE=routed CHECK_INPUT=$(TOP)/6_final.odb $(OPENROAD) scripts/check_top_floorplan.tcl)
+
+# The floorplan case has one SRAM moved out of its slot and u_event2 in R0, the routed case u_event3 on
+# u_event2's tap and a loose met3 wire on the H-tree's center net. The check must fail on each and name them.
+TOP_CASES := $(TOP)/selftest
+check-floorplan-top-selftest: $(TOP)/2_floorplan.odb $(TOP)/6_final.odb
+	$(call run,check_top_case_floorplan,$(TOP),CASE=floorplan CASE_INPUT=$(TOP)/2_floorplan.odb CASE_OUTPUT=$(TOP_CASES)/2_floorplan_broken.odb $(OPENROAD) tests/cases/break_top_floorplan.tcl)
+	$(call run,check_top_case_routed,$(TOP),CASE=routed CASE_INPUT=$(TOP)/6_final.odb CASE_OUTPUT=$(TOP_CASES)/6_final_broken.odb $(OPENROAD) tests/cases/break_top_floorplan.tcl)
+	@if CHECK_STAGE=floorplan CHECK_INPUT=$(TOP_CASES)/2_floorplan_broken.odb $(OPENROAD) scripts/check_top_floorplan.tcl \
+	    > $(TOP)/logs/check_top_selftest_floorplan.log 2>&1; then \
+	  echo "check-floorplan-top-selftest: the check passed a moved SRAM and an unmirrored u_event2"; exit 1; fi
+	@grep -F 'VIOLATION: SRAM u_buffer.u_bank1_col2.u_macro at (888.72, 1557.66), planned (883.20, 1557.66) in row 3 middle' \
+	  $(TOP)/logs/check_top_selftest_floorplan.log
+	@grep -F 'VIOLATION: partition u_event2 is R0, planned MY' $(TOP)/logs/check_top_selftest_floorplan.log
+	@if CHECK_STAGE=routed CHECK_INPUT=$(TOP_CASES)/6_final_broken.odb $(OPENROAD) scripts/check_top_floorplan.tcl \
+	    > $(TOP)/logs/check_top_selftest_routed.log 2>&1; then \
+	  echo "check-floorplan-top-selftest: the check passed two partitions on one tap and a met3 wire in the H-tree"; exit 1; fi
+	@grep -F 'VIOLATION: partitions u_event2 and u_event3 share the tap clock_htree_tap2' $(TOP)/logs/check_top_selftest_routed.log
+	@grep -F 'VIOLATION: H-tree net clock_htree_center_net has wire met3 at (1125.00, 498.10) outside met4 and met5' \
+	  $(TOP)/logs/check_top_selftest_routed.log
+	@echo "check-floorplan-top-selftest: failed as expected"
+
 # Scan shift simulation of every chain, traced in the netlist and flushed with a pattern, at each level
 .PHONY: scan-shift-event scan-shift-top scan-shift-selftest
 SCAN_SHIFT := python3 scripts/scan_shift.py

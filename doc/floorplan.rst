@@ -301,9 +301,9 @@ Power grid
    * - met4
      - north-south
      - 1.6, a pair every 27.6
-     - outside the partitions and SRAMs: 2 um clear of the partitions' sides and
-       south edge and 5 um above their north edge, 2 um clear of the SRAM sides and
-       10 um clear of the SRAMs' north and south edges
+     - outside the partitions and SRAMs: 0.5 um clear of the partitions' sides,
+       2 um clear of their south edge and 5 um above their north edge, 2 um clear
+       of the SRAM sides and 10 um clear of the SRAMs' north and south edges
    * - met5
      - east-west
      - 1.6, a pair every 27.2
@@ -311,10 +311,13 @@ Power grid
 
 The met5 straps cross the partitions' met4 straps, which are the partitions'
 supply pins, and the SRAMs' ``vccd1`` and ``vssd1`` strips on met4 at their west
-and east edges, and join both with via4. The met4 straps stop 10 um short of the
+and east edges, and join both with via4. The met4 straps stop at least 10 um short of the
 SRAMs' north and south edges so that the met4 data and address pins there can turn
 down to met3, and 5 um above the partitions so that they end clear of the met5 strap
-that runs just above the partitions' north edge.
+that runs just above the partitions' north edge. The straps in the channels
+beside the partitions keep the grid's pitch, which can't leave 2 um at all
+eight sides. The nearest runs 0.58 um west of ``u_event0``, 3.87 um from the
+partition's own met4.
 
 Static IR drop
 ~~~~~~~~~~~~~~

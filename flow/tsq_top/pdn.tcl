@@ -29,9 +29,10 @@ add_pdn_connect -grid partitions -layers {met4 met5}
 
 # SRAMs
 # vccd1 and vssd1 are met4 strips along the SRAM's west and east edges, crossed by the met5 straps. The top's
-# met4 straps stop 10 um short of the SRAM's north and south edges, which leaves the met4 data and address
-# pins room to turn down to met3.
-define_pdn_grid -name srams -macro -cells $sram_master -halo {2.0 10.0 2.0 10.0} -grid_over_boundary
+# met4 straps stop at least 10 um short of the SRAM's north and south edges, which leaves the met4 data and
+# address pins room to turn down to met3. pdngen carries a strap on to the middle of the last met5 strap
+# that touches the halo, which ended them 9.5 um below the SRAMs with a 10 um halo, so the south halo is 11 um.
+define_pdn_grid -name srams -macro -cells $sram_master -halo {2.0 11.0 2.0 10.0} -grid_over_boundary
 add_pdn_connect -grid srams -layers {met4 met5}
 
 pdngen

@@ -79,7 +79,8 @@ under `$PDK_ROOT`.
 | `make event-final` | the partition to GDS with its hand-off views |
 | `make final-top` | the top to GDS on the partition's routed views |
 | `make abstract-top` | the top's LEF and Liberty, one corner a session |
-| `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation and the self-tests of those checks |
+| `make check-floorplan-top` | the top's floorplan check on its floorplan and routed databases: SRAM and partition slots, mirrors, channels, pins, keep-outs, routing layers, and the H-tree's wires and taps; `make check-floorplan-top-selftest` runs it on broken copies |
+| `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check and the self-tests of those checks |
 
 The test command is `make ci`, which `.ci/run` calls. Run top-route-3 took
 a clean checkout through `make signoff` in about four hours, resumed twice
