@@ -416,11 +416,77 @@ signoff: event-final final-top abstract-top signoff/tsq_top.power.toml
 	  signoff run signoff/$$level.toml > build/signoff/$$level.log 2>&1 || status=1; \
 	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" >> build/signoff/verdicts.txt; \
 	done; \
-	for check in flat-timing timing-selftest scan-shift-event scan-shift-top scan-shift-selftest; do \
+	for check in flat-timing timing-selftest scan-shift-event scan-shift-top scan-shift-selftest \
+	  check-floorplan-top check-floorplan-top-selftest; do \
 	  if $(MAKE) -k $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check: $$result" >> build/signoff/verdicts.txt; \
 	done; \
 	cat build/signoff/verdicts.txt; exit $$status
+
+# Hand-off
+# One folder with the views that chip integration takes, the flat timing of the same database and a
+# manifest of every file with its hash, the run, the commit and the tools. The folder is written anew each
+# time from the stages above, and the manifest fails on a file that is missing, empty or not listed.
+HANDOFF := build/handoff
+RUN ?= unnamed
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+OPENROAD_PYTHON := openroad -python -no_init -threads $(THREADS) -exit
+
+.PHONY: handoff handoff-selftest
+handoff: event-final final-top abstract-top
+	$(MAKE) flat-timing
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/partition $(HANDOFF)/scripts $(HANDOFF)/timing
+
+	cp $(TOP)/6_final.gds $(HANDOFF)/tsq_top.gds
+	cp $(TOP)/6_final.def $(HANDOFF)/tsq_top.def
+	cp $(TOP)/6_final.v $(HANDOFF)/tsq_top.v
+	cp $(TOP)/6_final_power.v $(HANDOFF)/tsq_top_power.v
+	cp constraints/tsq_top.func.sdc constraints/tsq_top.shift.sdc $(HANDOFF)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP)/6_final.$$corner.spef $(HANDOFF)/tsq_top.$$corner.spef && \
+	  cp $(TOP)/views/tsq_top_$$corner.lib $(TOP)/views/tsq_top_clock_$$corner.txt $(HANDOFF)/ && \
+	  cp $(EVENT_VIEW_DIR)/tsq_event_$$corner.lib $(HANDOFF)/partition/ || exit 1; \
+	done
+	$(call run,handoff_antenna,$(TOP),ODB=$(TOP)/6_final.odb LEF_INPUT=$(TOP)/views/tsq_top.lef LEF_OUTPUT=$(HANDOFF)/tsq_top.lef $(OPENROAD_PYTHON) flow/tsq_top/antenna_lef.py)
+	@tail -n 1 $(TOP)/logs/handoff_antenna.log
+
+	cp $(EVENT_VIEW_DIR)/tsq_event.lef constraints/tsq_event.func.sdc constraints/tsq_event.shift.sdc $(HANDOFF)/partition/
+	cp flow/tsq_top/floorplan.tcl flow/tsq_top/cts.tcl flow/tsq_top/htree_route.tcl $(HANDOFF)/scripts/
+	for mode in func shift; do \
+	  cp $(TIMING)/flat_timing_$${mode}_slow.txt $(TIMING)/flat_timing_$${mode}_fast.txt \
+	    $(TIMING)/flat_$${mode}_slow_setup_paths.txt $(TIMING)/flat_$${mode}_slow_hold_paths.txt \
+	    $(TIMING)/flat_$${mode}_fast_hold_paths.txt $(TIMING)/flat_$${mode}_slow_boundary_paths.txt \
+	    $(TIMING)/flat_$${mode}_fast_boundary_paths.txt $(HANDOFF)/timing/ || exit 1; \
+	done
+	cp $(TIMING)/clock_figures.txt $(TIMING)/hold_buffer_share.txt $(TIMING)/sram_read_window_slow.txt \
+	  $(TIMING)/sram_read_window_fast.txt $(HANDOFF)/timing/
+
+	python3 scripts/handoff_manifest.py $(HANDOFF) --run "$(RUN)"
+
+# The manifest must fail on a hand-off folder without the shift SDC and on a clock report cut before its
+# verdict. Both cases link the files of the last hand-off, so that no view is copied.
+HANDOFF_SELFTEST := build/handoff_selftest
+
+handoff-selftest:
+	@test -f $(HANDOFF)/manifest.txt || { echo "handoff-selftest: no hand-off in $(HANDOFF), run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)/logs
+	@cp -rs $(CURDIR)/$(HANDOFF) $(HANDOFF_SELFTEST)/no_shift_sdc
+	@rm $(HANDOFF_SELFTEST)/no_shift_sdc/manifest.txt $(HANDOFF_SELFTEST)/no_shift_sdc/tsq_top.shift.sdc
+	@cp -rs $(CURDIR)/$(HANDOFF) $(HANDOFF_SELFTEST)/cut_clock_report
+	@rm $(HANDOFF_SELFTEST)/cut_clock_report/manifest.txt $(HANDOFF_SELFTEST)/cut_clock_report/timing/clock_figures.txt
+	@cp tests/cases/clock_figures_cut.txt $(HANDOFF_SELFTEST)/cut_clock_report/timing/clock_figures.txt
+	@status=0; \
+	for case in no_shift_sdc:'missing tsq_top.shift.sdc' cut_clock_report:'no PASS or FAIL line in timing/clock_figures.txt'; do \
+	  name=$${case%%:*}; pattern=$${case#*:}; log=$(HANDOFF_SELFTEST)/logs/$$name.log; \
+	  if python3 scripts/handoff_manifest.py $(HANDOFF_SELFTEST)/$$name > $$log 2>&1; then \
+	    echo "handoff-selftest: $$name passed"; status=1; \
+	  elif ! grep -qF "$$pattern" $$log; then \
+	    echo "handoff-selftest: $$name failed without naming '$$pattern', see $$log"; status=1; \
+	  else \
+	    echo "handoff-selftest: $$name failed as expected: $$pattern"; \
+	  fi; \
+	done; exit $$status
 
 .PHONY: clean-event clean-top
 clean-event:
