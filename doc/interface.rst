@@ -3,7 +3,7 @@ STRUVITE-TSQ interface
 
 This page gives what is seen at the ports and in the registers of
 ``tsq_top`` and of the event partition ``tsq_event``. The function behind it is
-in the specification (doc/spec.rst). Times are in cycles of the clock named.
+in the STRUVITE-TSQ specification. Times are in cycles of the clock named.
 
 Top-level ports
 ---------------

@@ -13,7 +13,7 @@ own 50 MHz clock (``hclk``). Four chips cascade for 384 channels.
 The block is built in sky130hd as a top level, ``tsq_top``, that holds four
 copies of one hardened event partition, ``tsq_event``, and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports and registers, with every
-rule that a testbench needs, are in the interface description (doc/interface.rst).
+rule that a testbench needs, are in the STRUVITE-TSQ interface description.
 This document covers the function, the pipeline, the resets, the clocks and the
 floorplan.
 
@@ -419,6 +419,20 @@ on-chip variation. The H-tree's tap spread must stay within 150 ps at ss,
 insertion delay within 6.0 ns and skew within 0.7 ns over the whole sample
 domain. Clock gates (``tsq_clock_gate``, a ``sky130_fd_sc_hd__sdlclkp``) gate
 the configuration registers, and their test enable is ``test_mode``.
+
+The top's tree is built to a balance of its own, because the tree builder
+leaves its near and far leaves up to 0.7 ns apart. At ss on placement
+estimates, every leaf and every clock gate gets ``clkbuf_8`` stages until it
+is within half a stage (about 0.1 ns) of the latest leaf, and the four taps get
+identical ``clkbuf_16`` stages until the partitions' mean register arrival is
+within half a tap stage of the top's. Each SRAM's ``clk1`` hangs in the
+subtree of its own read capture flops, about 0.24 ns after the latest of them
+at ss. Clock nets are split until no register or SRAM clock pin sees more than
+0.2 ns of slew at ss, which is about 130 ps at tt against the 150 ps limit.
+Routing, the SRAM's wider derate and on-chip variation widen the spread that
+the tree leaves by about 0.3 ns, so the 0.7 ns skew limit keeps only a few
+tens of picoseconds of margin. Every change to the tree is therefore judged
+by the flat timing and the clock figures of the routed design.
 
 Test
 ----

@@ -80,6 +80,7 @@ under `$PDK_ROOT`.
 | `make final-top` | the top to GDS on the partition's routed views |
 | `make abstract-top` | the top's LEF and Liberty, one corner a session |
 | `make check-floorplan-top` | the top's floorplan check on its floorplan and routed databases: SRAM and partition slots, mirrors, channels, pins, keep-outs, routing layers, and the H-tree's wires and taps; `make check-floorplan-top-selftest` runs it on broken copies |
+| `make handoff` | the hand-off folder `build/handoff` with the top's views, the partition's views and budgets, the flat timing and clock reports, and a manifest of every file; `make handoff-selftest` runs the manifest on broken folders |
 | `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check and the self-tests of those checks |
 
 The test command is `make ci`, which `.ci/run` calls. Run top-route-3 took
