@@ -185,7 +185,9 @@ set_dont_use [get_lib_cells $clocked_families]
 repair_design -slew_margin 10 -cap_margin 10
 
 # Setup and hold repair
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# Removing a buffer merges two nets whose global routes need not meet, and the router then stopped the
+# stage with GRT-0703 (run top-route-5c), so setup repair sizes, buffers and clones but removes nothing.
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05
 unset_dont_use [get_lib_cells $clocked_families]
