@@ -262,3 +262,57 @@ top-route-4.
        committed copy is regenerated with the change.
      - IR check of run top-route-4 with the regenerated feed points: 0.562%
        (10.1 mV) at 143.1 mW
+
+Review of the closure changes
+-----------------------------
+
+The changes made to close the top's sign-off were worked through the same way
+before run top-route-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The global route reports no overflow while the detailed router starts
+       from 40,000 markers in the middle of band A and a patch of the slot,
+       and the capped route leaves 4,074 there.
+     - high
+     - Five changes were tried at global route and the router's first
+       iterations, and none helped. The route stage runs the router to
+       convergence with three antenna rounds.
+     - open: the uncapped route of run top-route-5 reached 1,419 markers
+       after iteration 11 and was stopped
+       (runs/2026-12-25-top-route-trials.rst, runs/2026-12-25-top-route-5.rst)
+   * - G2
+     - Each SRAM's 32 read capture flops hang from one leaf along 510 um,
+       183 ps of clock slew at tt against 150, and 40 registers behind three
+       clock gates miss the limit too.
+     - medium
+     - Four read leaves behind a read buffer of their own, with ``clk1`` on
+       the nearest through a ``clkbuf_2``, and slow clock nets split by
+       location.
+     - sign-off's clocks class passes in trial top-route-5c, but the SRAM
+       clock pins came up to 5.351 ns and the skew to 0.828 ns against 0.7,
+       so this fix is open
+   * - G3
+     - The ECO stage can only size cells, since removing a buffer on the
+       routed database stopped its repair (RSZ-0074, later GRT-0703).
+     - medium
+     - Signal wires are set aside during the repair, which then buffers and
+       clones but removes no buffer.
+     - ECO stage of trial top-route-5c: 17 buffers, 94 resized cells, setup
+       -0.178 to +0.109 ns at ss
+   * - G4
+     - No check holds the top to its floorplan, and the met4 straps below the
+       SRAMs ended 9.54 um from them where 10 um is planned.
+     - low
+     - The top's floorplan check runs in ``make signoff`` on the floorplan
+       and routed databases, with broken copies it must fail, and the SRAM
+       grid's south halo is 11 um.
+     - check-floorplan-top and its self-test pass on top-route-5c

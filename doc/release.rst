@@ -8,6 +8,13 @@ closing run of the release has not been made, and every figure below is from
 run top-route-4, the current build, marked as such, to be replaced by the
 closing run's figures.
 
+Since then, run top-route-5 ran the committed route stage without a cap, and
+it did not converge. Trial top-route-5c judged the new clock tree and ECO
+stage on a capped route: the top's ``clocks`` class passes there, and the
+whole domain's skew misses its limit at 0.828 ns. Its figures are in the run
+record of top-route-5 and in the README. The top is not signed off, and the
+release run has not been made.
+
 Contents
 --------
 

@@ -207,3 +207,93 @@ router's total. Area is the placed standard-cell area with taps.
      - 251 after iteration 27 (177 after iteration 24)
      - not recorded
      - 2026-12-24-top-route-4.rst
+   * - e0
+     - ``tsq_top``
+     - global route and two router iterations from top-route-4's tree stage, no change
+     - as top-route-4
+     - not recorded
+     - not recorded
+     - 0
+     - 39,671 after iteration 0, 26,350 after iteration 1
+     - not recorded
+     - 2026-12-25-top-route-trials.rst
+   * - e1
+     - ``tsq_top``
+     - as e0, stricter layer adjustments
+     - as top-route-4
+     - not recorded
+     - not recorded
+     - 14,226
+     - 60,238 after iteration 0
+     - not recorded
+     - 2026-12-25-top-route-trials.rst
+   * - p1
+     - ``tsq_top``
+     - placement, routability-driven, stopped in its trial global route
+     - -1.102 (placement)
+     - not recorded
+     - not recorded
+     - overflow, not finished
+     - not run
+     - not recorded
+     - 2026-12-25-top-route-trials.rst
+   * - p2
+     - ``tsq_top``
+     - two router iterations, pin-dense cells padded
+     - +0.117 (tree stage)
+     - not recorded
+     - not recorded
+     - 0
+     - 41,150 after iteration 0, 26,273 after iteration 1
+     - not recorded
+     - 2026-12-25-top-route-trials.rst
+   * - p3, p4
+     - ``tsq_top``
+     - placement with density screens, legalization failed or stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - 2026-12-25-top-route-trials.rst
+   * - p5
+     - ``tsq_top``
+     - tree stage with density screens removed after global placement, stopped in global route
+     - -0.889 (tree stage)
+     - not recorded
+     - +0.055 (tree stage)
+     - overflow, not finished
+     - not run
+     - not recorded
+     - 2026-12-25-top-route-trials.rst
+   * - e3
+     - ``tsq_top``
+     - as e0, stricter adjustments over the hot spots only, stopped in iteration 0
+     - as top-route-4
+     - not recorded
+     - not recorded
+     - 6,874
+     - not finished
+     - not recorded
+     - 2026-12-25-top-route-trials.rst
+   * - top-route-5
+     - ``tsq_top``
+     - detailed routing without a cap, stopped during iteration 12
+     - +1.693 (global route)
+     - not recorded
+     - -0.225 (global route)
+     - 0
+     - 1,419 after iteration 11
+     - not recorded
+     - 2026-12-25-top-route-5.rst
+   * - top-route-5c
+     - ``tsq_top``
+     - GDS with the route capped at iteration 8 and no antenna round, sign-off's top part step by step: SIGNOFF FAIL (routing open)
+     - +0.058
+     - 0
+     - +0.066
+     - 0
+     - 4,874 after iteration 8, 10,574 after the ECO
+     - 327,010
+     - 2026-12-25-top-route-5.rst

@@ -11,22 +11,27 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run top-route-4 (runs/2026-12-24-top-route-4.rst),
+The picture is the routed top of trial top-route-5c (runs/2026-12-25-top-route-5.rst),
 with the four partitions along the south edge and the eight SRAMs above them.
 The dense patch between the two SRAMs of the lowest row is the sequencer slot.
 
 **Status: not signed off.** The event partition signs off: run event-eco-1
-gives SIGNOFF PASS in every check of the sign-off command, run top-route-3
-rebuilt it from a clean checkout with SIGNOFF PASS again, and so did the
-sign-off run of top-route-4. The top was built to
-GDS in run top-route-4 and judged by the sign-off command. Its flat timing with
-extracted parasitics meets setup and hold in both modes at ss and ff, and its
-tap spread, insertion delay and skew are within their limits, all on a
-routing that still has markers. It does not sign off, because its detailed
-routing has not converged in the middle of band A and the sequencer slot: the
-route stage is capped at nine iterations and leaves 4,074 markers, which also
-give the LVS and slew misses, and it skips the antenna rounds. The read capture flops' clock slew at
-tt misses its limit. Every open item is in signoff/pending.
+gives SIGNOFF PASS in every check of the sign-off command, and so did the
+sign-off run beside top-route-5. The top does not. Its detailed routing does
+not converge in the middle of band A and the sequencer slot, where the
+condition stage's gates and the buffers that fan the events and the
+configuration out to them need more met1 and met2 than there is. The committed
+route stage runs the router to convergence with antenna rounds, and in run
+top-route-5 it fell to 1,419 markers after iteration 11 with each iteration
+slower than the last, so it was stopped. Five placement and global-route
+changes did not lower the markers (runs/2026-12-25-top-route-trials.rst). To
+judge the other changes on a routed database, trial top-route-5c capped the
+route at iteration 8 and went through the top's sign-off: the ``clocks``
+class now passes, flat timing passes in both modes at ss and ff, and routing,
+antenna, DRC, LVS and slew stay open with the unfinished routing. The skew of
+the whole sample domain, 0.828 ns, misses its 0.7 ns limit, since the SRAM
+clock pins came later behind the new read leaves. Every open item is in
+signoff/pending.
 
 ## Targets
 
@@ -42,15 +47,15 @@ tt misses its limit. Every open item is in signoff/pending.
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | event-eco-1 |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | event-eco-1 |
-| top global route | no overflow | 0, 2.97 m of wire | top-route-4 |
-| top routing | clean | 4,074 router markers after the capped route's last iteration, 4,566 after the ECO stage's router, all nets routed | top-route-4 |
-| setup and hold, flat, extracted | met | setup +0.128 ns at ss (readback and sequencer), hold +0.301 ns at ss and +0.029 ns at ff in `func`, and met in `shift`; on the routed database with its markers left | top-route-4, flat timing |
-| tap spread at ss | at most 150 ps | 23.3 ps (taps at 2.946 to 2.969 ns) | top-route-4, clock figures |
-| insertion delay | at most 6.0 ns | 5.092 ns, at an SRAM clock pin (an estimate, typical SRAM view) | top-route-4, clock figures |
-| skew | at most 0.7 ns | 0.678 ns, from a read capture flop at 4.413 ns to an SRAM clock pin at 5.092 ns; top registers 4.413 to 5.064 ns, partition registers 4.790 to 5.048 ns | top-route-4, clock figures |
-| hold buffers | under 8% of cell area | 0.63% (544 cells over both levels) | top-route-4, hold-buffer share |
-| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.562% (10.1 mV) at 143.1 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | top-route-4, signoff ir |
-| scan chains | every flip-flop, flushed | all 12 chains pass in the final netlists (996 and 997 in each partition, 1,003, 1,003, 1,004 and 89 at the top), the partitions' chains through the `test_mode` gate | top-route-4, scan shift simulation |
+| top global route | no overflow | 0, 3.01 m of wire | top-route-5 |
+| top routing | clean | not converged: 1,419 router markers after iteration 11 of the uncapped route (stopped); 4,874 after the capped trial's iteration 8 and 10,574 after its ECO stage's router, all nets routed | top-route-5, top-route-5c |
+| setup and hold, flat, extracted | met | setup +0.058 ns at ss, hold +0.300 ns at ss and +0.066 ns at ff in `func`, and met in `shift`; on the routed database with its markers left | top-route-5c, flat timing |
+| tap spread at ss | at most 150 ps | 6.6 ps (taps at 2.970 to 2.977 ns) | top-route-5c, clock figures |
+| insertion delay | at most 6.0 ns | 5.351 ns, at an SRAM clock pin (an estimate, typical SRAM view) | top-route-5c, clock figures |
+| skew | at most 0.7 ns | **0.828 ns, missed**, from a read capture flop at 4.523 ns to an SRAM clock pin at 5.351 ns; top registers 4.523 to 5.157 ns, SRAM pins 4.625 to 5.351 ns, partition registers 4.814 to 5.058 ns | top-route-5c, clock figures |
+| hold buffers | under 8% of cell area | 0.72% | top-route-5c, hold-buffer share |
+| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.515% (9.27 mV) at 144.1 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | top-route-5c, signoff ir |
+| scan chains | every flip-flop, flushed | all 12 chains pass in the final netlists, the partitions' chains through the `test_mode` gate | top-route-5c, scan shift simulation |
 
 ## Layout of the repository
 
@@ -86,9 +91,11 @@ under `$PDK_ROOT`.
 The test command is `make ci`, which `.ci/run` calls. Run top-route-3 took
 a clean checkout through `make signoff` in about four hours, resumed twice
 while the top's scripts changed, and gave SIGNOFF PASS for the partition and
-SIGNOFF FAIL for the top (runs/2026-12-24-top-route-3.rst). Run top-route-4
-took the top again from its floorplan through `make final-top` and `make
-signoff` in the working build folder, where the partition's stages were up
-to date. The top's stages run on 7 threads and its route stage took 55
-minutes there. The partition's sign-off, the top's sign-off and the flat
-checks took about 45 minutes more.
+SIGNOFF FAIL for the top (runs/2026-12-24-top-route-3.rst). The top's stages run on 10
+threads. In run top-route-5 the uncapped route stage had not converged after
+90 minutes and was stopped, so no run of the committed scripts has reached
+GDS at the top yet. Trial top-route-5c reached it with the route capped by
+`DROUTE_END_ITER=8 ANTENNA_ROUNDS=0` (the ECO stage with `DROUTE_END_ITER=1`)
+in 62 minutes from the tree stage (52 of them in the route stage), and the top's part of the sign-off took 16
+minutes more. No clean checkout has been taken through `make signoff` since
+top-route-3, and the release run has not been made.
