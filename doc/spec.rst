@@ -431,8 +431,9 @@ at ss. Clock nets are split until no register or SRAM clock pin sees more than
 0.2 ns of slew at ss, which is about 130 ps at tt against the 150 ps limit.
 Routing, the SRAM's wider derate and on-chip variation widen the spread that
 the tree leaves by about 0.3 ns, so the 0.7 ns skew limit keeps only a few
-tens of picoseconds of margin. Every change to the tree is therefore judged
-by the flat timing and the clock figures of the routed design.
+tens of picoseconds of margin, and the SRAM clock pins behind a weak cell can
+use it up. Every change to the tree is therefore judged by the flat timing
+and the clock figures of the routed design.
 
 Test
 ----
