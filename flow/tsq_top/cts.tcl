@@ -211,10 +211,12 @@ puts "clock: $moved registers moved from inner levels to leaves"
 # the pin, clk1, so that the SRAM is clocked a little after its capture flops and never before them. The
 # write clock clk0, low on the SRAM's west edge, joins the builder's leaf nearest to it.
 #
-# The read buffer sits beside the builder's buffer that drives the leaf nearest the flops, on that buffer's
-# input. The flops are then as many stages from the root as the builder's leaves, and the wire down to the
-# channel hangs from the read buffer alone. Four leaves hung from the builder's buffer itself took its net
-# to 0.64 ns at slow, over the 0.5 ns slew limit.
+# The read buffer hangs on the input of the builder's buffer that drives the leaf nearest the flops, so
+# the flops are as many stages from the root as the builder's leaves. Four leaves hung from the builder's
+# buffer itself took its net to 0.64 ns at slow. The read buffer sits at the middle of its flops, in the
+# channel: placed beside that builder's buffer, it was one SRAM row away from its flops for three SRAMs,
+# and its net detoured around the SRAM and, in part, on met1 and met2, with up to 0.3 pF and 0.68 ns of
+# slew at ss (run top-route-5c), which put those SRAMs' clk1 0.3 ns later than the placement estimate.
 set read_group_size 8
 set index 0
 foreach sram $srams {
@@ -225,7 +227,7 @@ foreach sram $srams {
   set clock_pins [lmap cell $registers {$cell findITerm CLK}]
   set sibling [nearest_leaf [group_center [located $clock_pins]] $leaves]
   set parent [clock_driver [[$sibling findITerm A] getNet]]
-  set read_buffer [add_clock_cell $buffer_cell clock_read_$index [center_of $parent] \
+  set read_buffer [add_clock_cell $buffer_cell clock_read_$index [group_center [located $clock_pins]] \
     [[$parent findITerm A] getNet] A X {}]
   set read_net [[$read_buffer findITerm X] getNet]
   set read_leaves {}

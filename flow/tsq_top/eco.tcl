@@ -153,6 +153,7 @@ proc restore_htree {} {
 # Global route of the changes
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_top_routing_adjustments
+set_global_routing_layer_adjustment met1 0.4
 global_route -start_incremental
 
 # Signal wires set aside

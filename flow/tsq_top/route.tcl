@@ -18,7 +18,15 @@ source flow/tsq_top/htree_route.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Global route
+# The global router sees a fifth less of met1 than the placement's trial route. With 0.2 it put 38% of
+# the wire on met1, mostly long horizontal runs through the condition stage at the top of band A, where
+# the detailed router needs met1 to reach the pins: it started from 40,000 markers, mostly met1 shorts,
+# and converged only slowly (run top-route-5). With 0.4 the global route still had no overflow, with 7%
+# more wire, and the detailed router's first two iterations left 29,513 and 14,688 markers against
+# 42,242 and 27,268 on the same tree (trial m1c). At 0.5 on met1 and 0.25 on met2 the global route
+# overflowed (trial m1d).
 set_top_routing_adjustments
+set_global_routing_layer_adjustment met1 0.4
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -allow_congestion -verbose
 
