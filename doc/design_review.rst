@@ -283,12 +283,14 @@ before run top-route-5.
        from 40,000 markers in the middle of band A and a patch of the slot,
        and the capped route leaves 4,074 there.
      - high
-     - Five changes were tried at global route and the router's first
-       iterations, and none helped. The route stage runs the router to
-       convergence with three antenna rounds.
-     - open: the uncapped route of run top-route-5 reached 1,419 markers
-       after iteration 11 and was stopped
-       (runs/2026-12-25-top-route-trials.rst, runs/2026-12-25-top-route-5.rst)
+     - The global router sees 0.4 of met1 in place of 0.2 in the route and
+       ECO stages, so that it moves its long horizontal runs over the
+       condition stage to met3 and leaves met1 to the pins. Found after
+       eleven trials at global route and the router's first iterations.
+     - run top-route-7: the uncapped detailed router reached no marker after
+       iteration 22 (42.9 minutes), and all three antenna rounds routed
+       clean again (runs/2026-12-25-top-trials-2.rst,
+       runs/2026-12-25-top-route-7.rst)
    * - G2
      - Each SRAM's 32 read capture flops hang from one leaf along 510 um,
        183 ps of clock slew at tt against 150, and 40 registers behind three

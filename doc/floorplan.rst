@@ -351,6 +351,14 @@ same floorplan the trial placement of run top-trial-1 then routed globally with
 no overflow, at 28% of the tracks on met1 and met2 and 16% on met4. The outline
 stays as derived in the specification.
 
+The route stage later takes met1 at 0.4 (the placement's trial route keeps
+0.2). At 0.2 the global router put 38% of the wire on met1, mostly long
+horizontal runs through the condition stage at the top of band A, and the
+detailed router, which needs met1 there to reach the pins, converged only
+slowly. At 0.4 the global route still has no overflow, with 7% more wire,
+and the detailed router starts from about half the markers (the record of
+the second round of trials, trial m1c, and run top-route-7).
+
 Clock trees
 -----------
 

@@ -11,9 +11,13 @@ closing run's figures.
 Since then, run top-route-5 ran the committed route stage without a cap, and
 it did not converge. Trial top-route-5c judged the new clock tree and ECO
 stage on a capped route: the top's ``clocks`` class passes there, and the
-whole domain's skew misses its limit at 0.828 ns. Its figures are in the run
-record of top-route-5 and in the README. The top is not signed off, and the
-release run has not been made.
+whole domain's skew misses its limit at 0.828 ns. Run top-route-7 then routed
+the top to convergence: with the global router taking met1 at 0.4, the
+uncapped detailed router reached no marker after iteration 22, and its three
+antenna rounds routed clean again. Its antenna rounds left two H-tree nets
+without their drawn wires, and the ECO stage that now draws them again had
+not finished, so top-route-7 has no GDS yet. The top is not signed off, and
+the release run has not been made.
 
 Contents
 --------
@@ -132,11 +136,12 @@ The top is not signed off.
 Open items
 ----------
 
-Each open item of the top stands in signoff/pending. All but the clock slew
-come from one cause, the detailed routing that does not converge in the
-middle of band A and the sequencer slot. The route stage is capped at nine
-iterations and skips the antenna rounds, so the GDS and netlist of this
-release carry the router's unfinished work.
+Each open item of the top stands in signoff/pending, with the figures of the
+last judged layout. The table below is from run top-route-4 and is replaced
+by the closing run's. Since then, the routing has converged in the route
+stage of run top-route-7 (runs/2026-12-25-top-route-7.rst), and the clock
+slew misses below were fixed in trial top-route-5c, whose skew of 0.828 ns is
+open instead.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +180,8 @@ release carry the router's unfinished work.
 Not checked
 -----------
 
-* The uncapped route was not taken to GDS or judged, so no routed database
-  without markers exists for this release.
+* The converged route of run top-route-7 was not taken to GDS or judged,
+  since its ECO stage had not finished.
 * The SRAM has a typical Liberty view only, so every figure through an SRAM
   (insertion delay, skew, read window, power and IR drop) is an estimate, and
   no SRAM path was timed at ss or ff with the SRAM's own corner data.

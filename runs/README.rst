@@ -297,3 +297,93 @@ router's total. Area is the placed standard-cell area with taps.
      - 4,874 after iteration 8, 10,574 after the ECO
      - 327,010
      - 2026-12-25-top-route-5.rst
+   * - t1
+     - ``tsq_top``
+     - tree stage with the SDC's slew limit at 1.0 ns, then iteration 0 of the detailed router
+     - -0.579 (placement), +0.091 (tree stage)
+     - not recorded
+     - +0.072 (tree stage)
+     - 0
+     - 43,828 after iteration 0
+     - not recorded
+     - 2026-12-25-top-trials-2.rst
+   * - t5
+     - ``tsq_top``
+     - tree stage with padding on the condition stage's cone, then iterations 0 and 1
+     - -0.438 (placement), +0.176 (tree stage)
+     - not recorded
+     - +0.055 (tree stage)
+     - 0
+     - 39,821 and 25,262 after iterations 0 and 1
+     - not recorded
+     - 2026-12-25-top-trials-2.rst
+   * - m1a, m1b
+     - ``tsq_top``
+     - global route with met1 at 0.7
+     - as top-route-5 and t1
+     - not recorded
+     - not recorded
+     - 8,512 and 9,683
+     - not run
+     - not recorded
+     - 2026-12-25-top-trials-2.rst
+   * - m1c
+     - ``tsq_top``
+     - global route with met1 at 0.4, then iterations 0 and 1
+     - as top-route-6
+     - not recorded
+     - not recorded
+     - 0
+     - 29,513 and 14,688 after iterations 0 and 1
+     - not recorded
+     - 2026-12-25-top-trials-2.rst
+   * - m1d
+     - ``tsq_top``
+     - global route with met1 at 0.5 and met2 at 0.25, stopped in its extra iterations
+     - as top-route-6
+     - not recorded
+     - not recorded
+     - overflow, not finished
+     - not run
+     - not recorded
+     - 2026-12-25-top-trials-2.rst
+   * - t2, t3
+     - ``tsq_top``
+     - placement at density 0.30 and 0.25 with the slew limit at 1.0 ns, stopped
+     - -1.309 and -1.777 (placement)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - 2026-12-25-top-trials-2.rst
+   * - cont
+     - ``tsq_top``
+     - a second router call on the routed database of top-route-5c, stopped after its iteration 2
+     - as top-route-5c
+     - not recorded
+     - not recorded
+     - not run
+     - 4,413 after its iteration 2, from 4,874
+     - not recorded
+     - 2026-12-25-top-trials-2.rst
+   * - top-route-6
+     - ``tsq_top``
+     - read buffers among their flops; detailed routing without a cap, stopped during iteration 10
+     - +0.210 (tree stage)
+     - not recorded
+     - +0.069 (tree stage)
+     - 0
+     - 4,303 after iteration 9
+     - not recorded
+     - 2026-12-25-top-route-7.rst
+   * - top-route-7
+     - ``tsq_top``
+     - met1 at 0.4 in the global route; detailed routing without a cap converged, three antenna rounds; ECO stage stopped in its router
+     - +1.546 (global route)
+     - not recorded
+     - -0.200 (global route), +0.050 after the ECO repair
+     - 0
+     - 0 after iteration 22 and after each antenna round; two H-tree nets left without wires
+     - not recorded
+     - 2026-12-25-top-route-7.rst

@@ -122,6 +122,38 @@ puts "eco: [dict size $clocked_cells] registers and clock gates kept at their si
 # tree's parasitics, and an extraction rewrites the wires of every routed net, so it is not run again
 # here. A copy of each drawn wire, which belongs to no net, is kept instead, and a tool that drops or
 # changes an H-tree wire gets it back from the copy.
+#
+# The route stage's antenna rounds run repair_antennas on the routed design, which destroys the wires of the
+# nets that it checks, and a drawn H-tree net can then be left without its wire (run top-route-7: the root
+# and center nets, routed by nothing after that). Such nets are drawn again from the plan of htree_route.tcl,
+# with its extraction left out for the reason above, and the detailed router below clears what now crosses
+# them.
+set htree_lost {}
+foreach driver_name {clock_htree_root clock_htree_center clock_htree_west clock_htree_east} {
+  set net [[[$block findInst $driver_name] findITerm X] getNet]
+  if {[$net getWire] eq "NULL" || [$net getWireType] ne "FIXED"} {
+    lappend htree_lost [$net getName]
+  }
+}
+if {[llength $htree_lost]} {
+  puts "eco: [join $htree_lost {, }] without a drawn wire, the H-tree is drawn again"
+  rename extract_parasitics eco_extract_parasitics
+  rename write_spef eco_write_spef
+  proc extract_parasitics {args} {}
+  proc write_spef {args} {}
+  source flow/tsq_top/htree_route.tcl
+  rename extract_parasitics {}
+  rename write_spef {}
+  rename eco_extract_parasitics extract_parasitics
+  rename eco_write_spef write_spef
+  foreach name $htree_lost {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      error "$name is still without a wire after the H-tree was drawn again"
+    }
+    dict set clock_nets $name [list $net [terminals $net] [wire_shape $net]]
+  }
+}
 set htree_copies [dict create]
 foreach driver_name {clock_htree_root clock_htree_center clock_htree_west clock_htree_east} {
   set net [[[$block findInst $driver_name] findITerm X] getNet]
@@ -441,6 +473,9 @@ dict for {name copy} $htree_copies {
 set channel [open $report_dir/eco_changes.txt a]
 foreach name $clock_rewired {
   puts $channel "clock_wire_changed $name"
+}
+foreach name $htree_lost {
+  puts $channel "htree_wire_redrawn $name"
 }
 close $channel
 

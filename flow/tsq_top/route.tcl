@@ -77,6 +77,9 @@ detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $report_dir/route_antennas.txt]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   connect_supplies
+  # The repair destroys the wires of the nets that it checks, the H-tree's too, which the router then
+  # leaves unrouted (run top-route-7: the root and center nets), so the H-tree is drawn again.
+  draw_htree
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 }
 

@@ -16,22 +16,21 @@ with the four partitions along the south edge and the eight SRAMs above them.
 The dense patch between the two SRAMs of the lowest row is the sequencer slot.
 
 **Status: not signed off.** The event partition signs off: run event-eco-1
-gives SIGNOFF PASS in every check of the sign-off command, and so did the
-sign-off run beside top-route-5. The top does not. Its detailed routing does
-not converge in the middle of band A and the sequencer slot, where the
-condition stage's gates and the buffers that fan the events and the
-configuration out to them need more met1 and met2 than there is. The committed
-route stage runs the router to convergence with antenna rounds, and in run
-top-route-5 it fell to 1,419 markers after iteration 11 with each iteration
-slower than the last, so it was stopped. Five placement and global-route
-changes did not lower the markers (runs/2026-12-25-top-route-trials.rst). To
-judge the other changes on a routed database, trial top-route-5c capped the
-route at iteration 8 and went through the top's sign-off: the ``clocks``
-class now passes, flat timing passes in both modes at ss and ff, and routing,
-antenna, DRC, LVS and slew stay open with the unfinished routing. The skew of
-the whole sample domain, 0.828 ns, misses its 0.7 ns limit, since the SRAM
-clock pins came later behind the new read leaves. Every open item is in
-signoff/pending.
+gives SIGNOFF PASS in every check of the sign-off command, and did again on
+the same database beside run top-route-7. The top does not yet. Its detailed
+routing now converges: with the global router taking met1 at 0.4 in place of
+0.2, the uncapped router of run top-route-7 reached no marker after
+iteration 22 in 43 minutes, and each of its three antenna rounds routed clean
+again (runs/2026-12-25-top-route-7.rst; the trials that led there are in
+runs/2026-12-25-top-trials-2.rst). Those antenna rounds left the H-tree's
+root and center nets without their drawn wires. The ECO stage now draws them
+again before its repair, but its router had not finished when this status
+was written, so top-route-7 has no GDS and its sign-off classes were not
+judged. The figures below therefore still come from trial top-route-5c, a
+route capped at iteration 8, where routing, antenna, DRC, LVS and slew stay
+open with the unfinished routing and the skew misses its limit at 0.828 ns.
+The read buffers that made that skew now sit among their capture flops, not
+yet judged on a routed database. Every open item is in signoff/pending.
 
 ## Targets
 
@@ -47,8 +46,8 @@ signoff/pending.
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | event-eco-1 |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | event-eco-1 |
-| top global route | no overflow | 0, 3.01 m of wire | top-route-5 |
-| top routing | clean | not converged: 1,419 router markers after iteration 11 of the uncapped route (stopped); 4,874 after the capped trial's iteration 8 and 10,574 after its ECO stage's router, all nets routed | top-route-5, top-route-5c |
+| top global route | no overflow | 0, 3.21 m of wire | top-route-7 |
+| top routing | clean | the route stage converged: no router marker after iteration 22 of the uncapped route and after each of its three antenna rounds, with the H-tree root and center nets left without wires; its ECO stage and GDS not finished. The last judged layout (capped at iteration 8) left 4,874 markers, 10,574 after its ECO stage | top-route-7, top-route-5c |
 | setup and hold, flat, extracted | met | setup +0.058 ns at ss, hold +0.300 ns at ss and +0.066 ns at ff in `func`, and met in `shift`; on the routed database with its markers left | top-route-5c, flat timing |
 | tap spread at ss | at most 150 ps | 6.6 ps (taps at 2.970 to 2.977 ns) | top-route-5c, clock figures |
 | insertion delay | at most 6.0 ns | 5.351 ns, at an SRAM clock pin (an estimate, typical SRAM view) | top-route-5c, clock figures |
