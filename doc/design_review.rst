@@ -288,9 +288,10 @@ before run top-route-5.
        condition stage to met3 and leaves met1 to the pins. Found after
        eleven trials at global route and the router's first iterations.
      - run top-route-7: the uncapped detailed router reached no marker after
-       iteration 22 (42.9 minutes), and all three antenna rounds routed
-       clean again (runs/2026-12-25-top-trials-2.rst,
-       runs/2026-12-25-top-route-7.rst)
+       iteration 22 (42.9 minutes), all three antenna rounds routed clean
+       again, and so did the ECO stage's router; the layout is not judged
+       yet, since the ECO stage failed before saving
+       (runs/2026-12-25-top-trials-2.rst, runs/2026-12-25-top-route-7.rst)
    * - G2
      - Each SRAM's 32 read capture flops hang from one leaf along 510 um,
        183 ps of clock slew at tt against 150, and 40 registers behind three
@@ -301,7 +302,10 @@ before run top-route-5.
        location.
      - sign-off's clocks class passes in trial top-route-5c, but the SRAM
        clock pins came up to 5.351 ns and the skew to 0.828 ns against 0.7,
-       so this fix is open
+       so this fix is open. Three read buffers sat one SRAM row from their
+       flops there, with read nets of up to 0.3 pF; the tree stage now places
+       each read buffer among its flops (run top-route-6), not yet judged on
+       a routed layout
    * - G3
      - The ECO stage can only size cells, since removing a buffer on the
        routed database stopped its repair (RSZ-0074, later GRT-0703).

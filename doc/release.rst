@@ -15,8 +15,9 @@ whole domain's skew misses its limit at 0.828 ns. Run top-route-7 then routed
 the top to convergence: with the global router taking met1 at 0.4, the
 uncapped detailed router reached no marker after iteration 22, and its three
 antenna rounds routed clean again. Its antenna rounds left two H-tree nets
-without their drawn wires, and the ECO stage that now draws them again had
-not finished, so top-route-7 has no GDS yet. The top is not signed off, and
+without their drawn wires; the ECO stage now draws them again, and its router
+converged as well, but the stage failed on its own script, edited while it
+ran, before it saved its database, so top-route-7 has no GDS. The top is not signed off, and
 the release run has not been made.
 
 Contents
@@ -181,7 +182,7 @@ Not checked
 -----------
 
 * The converged route of run top-route-7 was not taken to GDS or judged,
-  since its ECO stage had not finished.
+  since its ECO stage failed before saving its database.
 * The SRAM has a typical Liberty view only, so every figure through an SRAM
   (insertion delay, skew, read window, power and IR drop) is an estimate, and
   no SRAM path was timed at ss or ff with the SRAM's own corner data.

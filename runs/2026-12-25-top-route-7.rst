@@ -149,10 +149,35 @@ The ECO stage ran on the routed database with the change above. It printed::
 
 The slacks "as routed" rest on parasitics extracted without the two H-tree
 nets, which had no wires then. The stage's detailed router, which prints its
-iterations only when it ends, was still running after 40 minutes, most of
-the time on one thread, and was stopped there; so this run has no ECO
-database, no GDS and no sign-off verdict. What went unchecked: everything
-after the route stage, that is the ECO router's convergence around the
-redrawn H-tree, the antenna rounds after it, the top's sign-off classes, flat
-timing, the clock figures with the new read buffers, scan shift on the final
-netlist and the floorplan check on the routed database.
+iterations only when it ends, converged as well, in 62 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - markers after each
+   * - 0 to 5
+     - 16,703, 5,904, 5,062, 3,178, 2,415, 1,872
+   * - 6 to 11
+     - 1,492, 1,140, 869, 689, 242, 162
+   * - 12 to 17
+     - 160, 148, 103, 101, 99, 257
+   * - 18 to 22
+     - 36, 26, 10, 10, 0
+
+Its iterations took up to 6.8 minutes, against 4.5 in the route stage, as the
+router cleared the nets that crossed the redrawn H-tree. The stage then
+stopped with ``[ERROR STA-0341] incomplete command at end of file``, before
+its antenna rounds and before it saved its database: ``flow/tsq_top/eco.tcl``
+had been edited while the stage ran (to make the router write its markers
+after each iteration), and the interpreter, which reads the script as it
+runs, read the changed file from the old position. The failure is the run's
+handling, not the flow's. So this run has no ECO database, no GDS and no
+sign-off verdict, and the edited ECO stage has not been run.
+
+What went unchecked: the ECO stage's antenna rounds, the finish stage, the
+top's sign-off classes, flat timing, the clock figures with the new read
+buffers, scan shift on the final netlist and the floorplan check on the
+routed database. The partition's sign-off run beside this run gave SIGNOFF
+PASS again (28 checks passed), and its scan shift check and the scan shift
+self-test passed.

@@ -7,8 +7,9 @@ the top's hot spots give the first round), and run top-route-5c left the clock
 skew at 0.828 ns against 0.7. This round looked again at the cause in the
 routed and global-routed databases and tried the changes that follow from it.
 Each trial ran the flow's scripts from a copy of the working tree, at the
-thread count given, on the partition of run event-eco-1. None of the routing
-changes is in the flow; the read buffer placement is.
+thread count given, on the partition of run event-eco-1. Of the routing
+changes only met1 at 0.4 (trial m1c) went into the flow, and the read buffer
+placement did too.
 
 What the hot spot is
 --------------------
@@ -82,7 +83,7 @@ Trials
      - 9,683 overflow, 4.29 m; stopped
    * - m1c
      - met1 adjustment 0.4, the others as in the flow, on the tree database
-       of run top-route-6 (below)
+       of run top-route-6 (its record is with top-route-7)
      - 4
      - no overflow after 13 extra iterations, 3.20 m of wire against 3.01 m;
        met1 took 114,700 of the global router's units against 130,000, met3

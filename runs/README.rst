@@ -379,11 +379,11 @@ router's total. Area is the placed standard-cell area with taps.
      - 2026-12-25-top-route-7.rst
    * - top-route-7
      - ``tsq_top``
-     - met1 at 0.4 in the global route; detailed routing without a cap converged, three antenna rounds; ECO stage stopped in its router
+     - met1 at 0.4 in the global route; detailed routing without a cap converged, three antenna rounds; the ECO stage's router converged too, then the stage failed on its script, edited while it ran
      - +1.546 (global route)
      - not recorded
      - -0.200 (global route), +0.050 after the ECO repair
      - 0
-     - 0 after iteration 22 and after each antenna round; two H-tree nets left without wires
+     - 0 after iteration 22, after each antenna round and after the ECO router's iteration 22
      - not recorded
      - 2026-12-25-top-route-7.rst

@@ -379,6 +379,9 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 
+# The router's log is held until it ends, to read a failure from it, so it writes its markers after each
+# iteration to files of their own as well, which show how far it got (run top-route-7's ECO router ran for
+# over 40 minutes without a line).
 # The router can still stop on a pin of an untouched net that has lost its access point (DRT-1231). That
 # net's wires are then removed and the route runs again, at most ten times. A clock net stops the stage
 # instead, since the ECO leaves clock nets as routed.
@@ -388,7 +391,8 @@ set drc_report $report_dir/eco_drc.rpt
 proc route_in_place {} {
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::iterations -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::iterations -verbose 1 \
+      -drc_report_iter_step 1} message]
     set text [utl::redirectStringEnd]
     puts -nonewline $text
     if {!$failed} {

@@ -24,9 +24,10 @@ iteration 22 in 43 minutes, and each of its three antenna rounds routed clean
 again (runs/2026-12-25-top-route-7.rst; the trials that led there are in
 runs/2026-12-25-top-trials-2.rst). Those antenna rounds left the H-tree's
 root and center nets without their drawn wires. The ECO stage now draws them
-again before its repair, but its router had not finished when this status
-was written, so top-route-7 has no GDS and its sign-off classes were not
-judged. The figures below therefore still come from trial top-route-5c, a
+again before its repair, and its router converged too, in 62 minutes, but
+the stage then failed on its own script, edited while it ran, before it
+saved its database; so top-route-7 has no GDS and its sign-off classes were
+not judged. The figures below therefore still come from trial top-route-5c, a
 route capped at iteration 8, where routing, antenna, DRC, LVS and slew stay
 open with the unfinished routing and the skew misses its limit at 0.828 ns.
 The read buffers that made that skew now sit among their capture flops, not
@@ -47,7 +48,7 @@ yet judged on a routed database. Every open item is in signoff/pending.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | event-eco-1 |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | event-eco-1 |
 | top global route | no overflow | 0, 3.21 m of wire | top-route-7 |
-| top routing | clean | the route stage converged: no router marker after iteration 22 of the uncapped route and after each of its three antenna rounds, with the H-tree root and center nets left without wires; its ECO stage and GDS not finished. The last judged layout (capped at iteration 8) left 4,874 markers, 10,574 after its ECO stage | top-route-7, top-route-5c |
+| top routing | clean | converged, not yet judged: no router marker after iteration 22 of the uncapped route, after each of its three antenna rounds and after the ECO stage's router (iteration 22), which then failed before saving; no GDS. The last judged layout (capped at iteration 8) left 4,874 markers, 10,574 after its ECO stage | top-route-7, top-route-5c |
 | setup and hold, flat, extracted | met | setup +0.058 ns at ss, hold +0.300 ns at ss and +0.066 ns at ff in `func`, and met in `shift`; on the routed database with its markers left | top-route-5c, flat timing |
 | tap spread at ss | at most 150 ps | 6.6 ps (taps at 2.970 to 2.977 ns) | top-route-5c, clock figures |
 | insertion delay | at most 6.0 ns | 5.351 ns, at an SRAM clock pin (an estimate, typical SRAM view) | top-route-5c, clock figures |
