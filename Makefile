@@ -282,10 +282,12 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 # ECO on the routed database: the last slew, setup and hold repair, routed again in place around the
 # clock nets, then its parasitics and timing at both corners
 $(TOP)/stamps/eco: FORCE $(TOP)/5_route.odb
-	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl $(TOP_COMMON))
+	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl flow/tsq_top/detours.py flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl $(TOP_COMMON))
 
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	$(call run,eco_names,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/names.tcl)
+	$(call run,eco_detours,$(TOP),ODB=$(TOP)/5_1_named.odb OUTPUT=$(TOP)/reports/eco_detours.txt $(OPENROAD_PYTHON) flow/tsq_top/detours.py)
+	@tail -n 1 $(TOP)/logs/eco_detours.log
 	$(call run,eco_extract_slow,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=slow $(OPENROAD) flow/common/extract.tcl)
 	$(call run,eco_extract_fast,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=fast $(OPENROAD) flow/common/extract.tcl)
 	$(call run,eco,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/eco.tcl)

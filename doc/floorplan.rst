@@ -409,17 +409,23 @@ mostly on met1 and met2, with about ten times the resistance. Its millimetre
 nets then arrived up to 0.7 ns later than placed, which made about half of that
 run's 1.468 ns of skew.
 
-The global router still takes some of the tree's nets far round where the
-top of band A is crowded, since clock nets may use met3 to met5 only: in trial
+The route stage's global router still takes some nets far round where band A
+is crowded, clock nets because they may use met3 to met5 only: in trial
 top-route-7e one net of the top's tree with 477 um between its pins had
 2,436 um of wire, down the channel between ``u_event0`` and ``u_event1`` and
-along the die's south edge, and the top's registers spread over 0.99 ns. The
-ECO stage therefore balances the routed tree once more
-(``flow/tsq_top/clock_balance.tcl``, described in the specification), and
-routes again every clock net whose pins that changes. In run top-route-8 the
-eight leaves below that net came out 0.7 to 0.9 ns earlier than the balance
-expected, since the net, changed by the balance, was routed again without
-the detour.
+along the die's south edge, and the top's registers spread over 0.99 ns. In
+run top-route-8, 78 nets had more than twice their pins' half-perimeter plus
+100 um of wire (82,131 um in all, 3 of them clock nets). Most of them have
+their pins along the partitions' north edges at the foot of band A (y = 489
+to 520 um, x = 600 to 1,930 um), where the partitions' output pins and the
+repair buffers beside them sit, and the route stage's four overflowing
+routing cells lie in the same strip. The ECO stage therefore routes those
+nets again (``flow/tsq_top/detours.py`` lists them), with no layer
+adjustment in its incremental global route, which routes only the nets that
+the stage changes: in run top-route-8b 7 nets were left over the measure
+(5,990 um), 5 of the 78 and 2 others. It then balances the routed tree once
+more (``flow/tsq_top/clock_balance.tcl``, described in the specification).
+The crowding of that strip itself is not mended.
 
 The two sides of the split are then compared at ss: the tap plus the
 partition's own mean latency (1.80 ns in the partition's clock-tree views)

@@ -435,16 +435,28 @@ tens of picoseconds of margin, and the SRAM clock pins behind a weak cell can
 use it up. Every change to the tree is therefore judged by the flat timing
 and the clock figures of the routed design.
 
-The global router takes some of the tree's nets far round the crowded top of
-band A, since clock nets may use met3 to met5 only, and the routed tree then
-spreads by about 1.0 ns (trial top-route-7e). The ECO stage therefore
-balances the tree once more on the extracted parasitics of the routed design:
-each leaf, read buffer and clock gate moves toward one common arrival by whole
-``clkbuf_8`` stages, padding goes in ahead of early units and comes out
-ahead of late ones, and the four taps may take up to three further identical
-``clkbuf_16`` stages. The common arrival is the one with the least predicted
-spread, counting 1 ps for each stage moved, and no arrival may pass the 6.0 ns
-of insertion delay.
+The global router takes some of the tree's nets far round where band A is
+crowded, since clock nets may use met3 to met5 only, and the routed tree then
+spreads by about 1.0 ns (trial top-route-7e). The ECO stage therefore works
+on the tree once more, on the extracted parasitics of the routed design:
+
+- It routes again every net that the route stage took round, those with more
+  than twice the half-perimeter of their pins' box plus 100 um of wire,
+  clock and signal nets alike.
+- It gives every clock net whose slowest load sees more than 0.45 ns of slew
+  at ss a ``clkbuf_16`` repeater halfway to its far loads.
+- It balances the tree: each leaf, read buffer and clock gate moves toward
+  one common arrival by whole ``clkbuf_8`` stages of about 0.2 ns, padding
+  goes in ahead of early units and comes out ahead of late ones, each
+  removal worth its own measured delay, and the four taps may take up to
+  three further stages copied from their own padding. The common arrival is
+  the one with the least predicted spread, counting 1 ps for each stage
+  moved, and no arrival may pass the 6.0 ns of insertion delay.
+
+All arrivals are compared at their nominal delay, midway between early and
+late as the clock figures take them: the stage divides the late arrivals
+that it reads by the SDC's late derate. Every net that the stage routes again
+is read on its placement estimate until it is routed.
 
 Test
 ----

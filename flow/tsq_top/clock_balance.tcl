@@ -10,23 +10,54 @@
 # Here each balance unit (a leaf of the top's tree, an SRAM's read buffer or a clock gate) is read on the
 # extracted parasitics of the routed design and moved toward one common arrival by whole clkbuf_8 stages
 # of about 0.2 ns: stages go in ahead of an early unit, and padding stages that the tree stage put ahead of
-# a late unit come out again. A unit without padding left cannot come earlier. The common arrival is the
-# one that leaves the least spread over the top's registers, the SRAM clock pins and the partitions'
-# registers, whose arrivals the taps and the partition's clock report give. Every net whose pins change
-# loses its wire and is routed again with the ECO's other changes.
+# a late unit come out again, each worth its own measured delay. A unit without padding left cannot come
+# earlier. The common arrival is the one that leaves the least spread over the top's registers, the SRAM
+# clock pins and the partitions' registers, whose arrivals the taps and the partition's clock report give.
+# Every net whose pins change loses its wire and is routed again with the ECO's other changes.
+#
+# One scale: the clock figures and the partition's clock report take each arrival midway between early
+# and late, which the SDC's derates of 0.95 and 1.05 put at the nominal delay. The repair session reads
+# late arrivals, so each one is divided by the late derate. Run top-route-8 compared late arrivals of the
+# top's units (about 5.1 ns, so 0.25 ns over nominal) with a partition side that was late only up to the
+# taps: its units came out 0.25 ns earlier than predicted at every stage count, and the skew at 0.733 ns
+# against a predicted 0.473.
+#
+# Nets that the ECO stage routes again for their detours (detours.py) have lost their wires by now and
+# carry placement estimates, so the units below them are read where they will be once routed again.
 #
 # Inputs from the ECO stage: block, tap cells found here, the partition's clock report in event_view_dir.
 
 set balance_stage 0.2
 set balance_pad_master sky130_fd_sc_hd__clkbuf_8
 
+# The late derate of the functional SDC, on cells and nets alike
+proc balance_late_derate {} {
+  set channel [open $::env(FUNC_SDC) r]
+  set text [read $channel]
+  close $channel
+  set derates {}
+  foreach kind {cell_delay net_delay} {
+    set found [regexp -all -inline -line "^set_timing_derate -late (\\S+) -$kind\$" $text]
+    if {[llength $found] != 2} {
+      error "$::env(FUNC_SDC) has no single late derate on -$kind"
+    }
+    lappend derates [lindex $found 1]
+  }
+  if {[lindex $derates 0] != [lindex $derates 1]} {
+    error "late derates differ on cells and nets: $derates"
+  }
+  return [lindex $derates 0]
+}
+set balance_derate [balance_late_derate]
+
+# Arrival of the rising clock at a pin, late, taken back to nominal
 proc balance_pin_arrival {name} {
   set vertex [lindex [[get_pins $name] vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} {
     error "no clock arrival at $name"
   }
-  return [sta::time_sta_ui [$path arrival]]
+  return [expr {[sta::time_sta_ui [$path arrival]] / $::balance_derate}]
 }
 
 proc balance_mean {values} {
@@ -118,6 +149,31 @@ proc balance_pad_count {inst input} {
   }
 }
 
+# What taking out the first 1, 2, ... padding stages ahead of a unit's input would move its arrival by:
+# the sum of those stages' own delays, input to output. The wire from each stage to the next stays, now
+# driven from further up, so it is not counted. A stage slower than 0.25 ns drives a long wire, which
+# would then load the driver further up and its other branches too, so no stage from there on comes out:
+# in run top-route-8b, where such stages came out, their units arrived 0.17 to 0.30 ns later than
+# predicted. The stages that the tree stage put in need not be clkbuf_8.
+proc balance_removal_shifts {inst input} {
+  set shifts {}
+  set shift 0.0
+  set pin [$inst findITerm $input]
+  while {1} {
+    set pad [balance_pad_ahead $inst [$pin getInst] [[$pin getMTerm] getName]]
+    if {$pad eq ""} {
+      return $shifts
+    }
+    set delay [expr {[balance_pin_arrival "[$pad getName]/X"] - [balance_pin_arrival "[$pad getName]/A"]}]
+    if {$delay > 1.25 * $::balance_stage} {
+      return $shifts
+    }
+    set shift [expr {$shift - $delay}]
+    lappend shifts $shift
+    set pin [$pad findITerm A]
+  }
+}
+
 proc balance_destroy_wire {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -192,6 +248,8 @@ if {$balance_skipped ne ""} {
   close $channel
   return
 }
+# Arrivals are read from the last timing search, which the parasitics read since then leave out of date.
+sta::worst_slack_cmd max
 set balance_event_report $event_view_dir/tsq_event_clock_$corner_lib(slow).txt
 set balance_taps [lmap inst [$block getInsts] {expr {[regexp {^clock_htree_tap\d$} [$inst getName]] ? $inst : [continue]}}]
 if {[llength $balance_taps] != 4} {
@@ -205,18 +263,43 @@ set units {}
 foreach unit [balance_units] {
   lassign $unit inst input sinks
   set arrivals [lmap sink $sinks {balance_pin_arrival $sink}]
-  lappend units [list $inst $input $arrivals [balance_pad_count $inst $input]]
+  lappend units [list $inst $input $arrivals [balance_removal_shifts $inst $input]]
 }
-proc balance_stages {target arrivals pads} {
-  set stages [expr {int(round(($target - [balance_mean $arrivals]) / $::balance_stage))}]
-  return [expr {max($stages, -$pads)}]
+
+# The tap stages copy the padding ahead of each tap, so each moves the partitions' side by that padding's
+# own delay, the mean over the four taps.
+set balance_tap_stage [balance_mean [lmap tap $balance_taps {
+  set pad [balance_pad_ahead $tap $tap A]
+  if {$pad eq ""} {
+    error "[$tap getName] has no padding stage to copy"
+  }
+  expr {[balance_pin_arrival "[$pad getName]/X"] - [balance_pin_arrival "[$pad getName]/A"]}
+}]]
+
+# Stages for one unit toward a target, as {count shift}: a positive count of stages in, or a negative count
+# of padding stages out, whichever comes nearest the target.
+proc balance_choice {target arrivals removals} {
+  set mean [balance_mean $arrivals]
+  set count [expr {max(0, int(round(($target - $mean) / $::balance_stage)))}]
+  set best [list $count [expr {$count * $::balance_stage}]]
+  set index 0
+  foreach shift $removals {
+    incr index
+    if {abs($mean + $shift - $target) < abs($mean + [lindex $best 1] - $target)} {
+      set best [list -$index $shift]
+    }
+  }
+  return $best
+}
+proc balance_stages {target arrivals removals} {
+  return [lindex [balance_choice $target $arrivals $removals] 0]
 }
 proc balance_spread {target taps units} {
-  set low [expr {$::event_low + $taps * $::balance_stage}]
-  set high [expr {$::event_high + $taps * $::balance_stage}]
+  set low [expr {$::event_low + $taps * $::balance_tap_stage}]
+  set high [expr {$::event_high + $taps * $::balance_tap_stage}]
   foreach unit $units {
-    lassign $unit inst input arrivals pads
-    set shift [expr {[balance_stages $target $arrivals $pads] * $::balance_stage}]
+    lassign $unit inst input arrivals removals
+    set shift [lindex [balance_choice $target $arrivals $removals] 1]
     set low [expr {min($low, [tcl::mathfunc::min {*}$arrivals] + $shift)}]
     set high [expr {max($high, [tcl::mathfunc::max {*}$arrivals] + $shift)}]
   }
@@ -240,8 +323,8 @@ set before [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*
 proc balance_changes {target taps units} {
   set changes [expr {4 * $taps}]
   foreach unit $units {
-    lassign $unit inst input arrivals pads
-    incr changes [expr {abs([balance_stages $target $arrivals $pads])}]
+    lassign $unit inst input arrivals removals
+    incr changes [expr {abs([balance_stages $target $arrivals $removals])}]
   }
   return $changes
 }
@@ -249,7 +332,7 @@ set insertion_limit_ns 6.0
 set balance_target ""
 set balance_cost ""
 for {set taps 0} {$taps <= 3} {incr taps} {
-  set shift [expr {$taps * $balance_stage}]
+  set shift [expr {$taps * $balance_tap_stage}]
   for {set target [expr {$event_low + $shift - 0.3}]} {$target <= $event_high + $shift + 0.3} {set target [expr {$target + 0.005}]} {
     lassign [balance_spread $target $taps $units] spread low high
     if {$high > $insertion_limit_ns} {
@@ -274,17 +357,21 @@ puts [format "balance: %d stages at each tap, common arrival %.3f ns, predicted 
 
 # Changes
 set balance_report [open $report_dir/eco_clock_balance.txt w]
-puts $balance_report "# clock balance of the ECO stage at slow, on the extracted parasitics of the routed design"
+puts $balance_report "# clock balance of the ECO stage at slow, on the extracted parasitics of the routed design,"
+puts $balance_report "# nominal arrivals (late over the late derate)"
+puts $balance_report "late_derate $balance_derate"
+puts $balance_report [format "tap_stage_ns %.3f" $balance_tap_stage]
 puts $balance_report [format "partition_registers_ns %.3f %.3f" $event_low $event_high]
 puts $balance_report [format "spread_as_routed_ns %.3f" $before]
 puts $balance_report "tap_stages $balance_tap_stages"
 puts $balance_report [format "common_arrival_ns %.3f" $balance_target]
 puts $balance_report [format "predicted_spread_ns %.3f" $predicted]
 foreach unit $units {
-  lassign $unit inst input arrivals pads
-  set stages [balance_stages $balance_target $arrivals $pads]
-  puts $balance_report [format "unit %s mean %.3f range %.3f %.3f pads %d stages %+d" [$inst getName] \
-    [balance_mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pads $stages]
+  lassign $unit inst input arrivals removals
+  lassign [balance_choice $balance_target $arrivals $removals] stages shift
+  puts $balance_report [format "unit %s mean %.3f range %.3f %.3f pads %d stages %+d shift %+.3f" [$inst getName] \
+    [balance_mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [llength $removals] $stages $shift]
   for {set index 0} {$index < abs($stages)} {incr index} {
     if {$stages > 0} {
       balance_add_pad $inst $input $balance_pad_master "[$inst getName]_pad2_$index"
