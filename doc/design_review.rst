@@ -304,9 +304,9 @@ before run top-route-5.
        location.
      - the read buffers now sit among their flops (run top-route-6), and
        the read leaves' slew misses of trial top-route-5c are gone in run
-       top-route-8. Sign-off's clocks class still fails there on the
-       registers behind one configuration clock gate, whose nets the global
-       router took far round (G5), so this row stays open
+       top-route-8. Once the ECO stage routed the detoured clock nets again
+       (G5), sign-off's clocks class passed in runs top-route-8b and
+       top-route-8d (runs/2026-12-25-top-route-8b.rst). Closed
    * - G3
      - The ECO stage can only size cells, since removing a buffer on the
        routed database stopped its repair (RSZ-0074, later GRT-0703).
@@ -322,23 +322,24 @@ before run top-route-5.
      - The top's floorplan check runs in ``make signoff`` on the floorplan
        and routed databases, with broken copies it must fail, and the SRAM
        grid's south halo is 11 um.
-     - check-floorplan-top and its self-test pass on top-route-5c and
-       top-route-8
+     - check-floorplan-top and its self-test pass on top-route-5c,
+       top-route-8 and top-route-8d
    * - G5
      - The global router takes clock nets, which may use met3 to met5 only,
-       far round the crowded top of band A: one net with 477 um between its
+       far round where band A is crowded: one net with 477 um between its
        pins had 2,436 um of wire, and the routed top's registers spread over
        0.99 ns, against 0.63 ns on the tree stage's estimate (skew 0.993 ns
        against 0.7 in trial top-route-7e).
      - high
-     - The ECO stage balances the routed tree again on extracted parasitics
-       (``flow/tsq_top/clock_balance.tcl``) and routes each changed clock net
-       again.
-     - run top-route-8: skew 0.733 ns, from 1.039 ns as routed; still over
-       the limit, since the balance reads the top's units with the full late
-       derate and the partitions' side only partly derated, and put two
-       stages at the taps; with one, the same arrivals would give about
-       0.65 ns (an estimate from the measured figures). Open
+     - The ECO stage routes the detoured nets again with no layer adjustment
+       in its incremental global route (``flow/tsq_top/detours.py``), and
+       balances the routed tree again (``flow/tsq_top/clock_balance.tcl``) on
+       nominal arrivals, reading every net that it routes again on its
+       placement estimate and taking out no padding stage slower than
+       0.25 ns.
+     - run top-route-8d: skew 0.523 ns, from 0.857 ns as routed, against a
+       predicted 0.501 ns; no clock net is left over the detour measure.
+       Closed (runs/2026-12-25-top-route-8b.rst)
    * - G6
      - The same detours take signal nets through met1 and met2 at four to
        ten times their pins' box (2,760 um for a 557 um box), and the ECO
@@ -346,5 +347,13 @@ before run top-route-5.
        placement, does not see them: 108 pins over the slew limit at ss in
        trial top-route-7e.
      - high
-     - none yet; the cause is the crowding of band A's upper layers
-     - sign-off's electrical class, open
+     - The ECO stage routes them again as in G5 (78 nets, 82,131 um of wire
+       in run top-route-8; 5 nets, 3,433 um, left in run top-route-8d), and
+       its repair takes a slew margin of 20%. The crowding of the strip
+       along the partitions' north edges, which makes the detours, is not
+       mended.
+     - run top-route-8d: 42 pins over the slew limit at ss (92 in
+       top-route-8), worst 0.586 ns, most of them inputs of the top's clock
+       tree buffers on the tree's upper nets, which the ECO stage holds from
+       repair; a try with repeaters on those nets failed (run top-route-8c).
+       Sign-off's electrical class, open

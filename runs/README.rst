@@ -407,3 +407,33 @@ router's total. Area is the placed standard-cell area with taps.
      - 0
      - 343,844 (sign-off's cell area)
      - 2026-12-25-top-route-8.rst
+   * - top-route-8b
+     - ``tsq_top``
+     - top-route-8's route through a new ECO stage: detoured nets routed again, clock balance on nominal arrivals; GDS; SIGNOFF FAIL with slack and electrical open, clocks met; skew 0.852 ns
+     - -0.046
+     - -0.046
+     - +0.055 (flat, ff)
+     - 0
+     - 0
+     - 341,020 (sign-off's cell area)
+     - 2026-12-25-top-route-8b.rst
+   * - top-route-8c
+     - ``tsq_top``
+     - as 8b with repeaters on slow clock nets and estimates for the nets routed again; GDS; not judged: the repeaters slowed the tree and the balance misread it
+     - -0.320 (final stage report)
+     - -0.961 (final stage report)
+     - -1.119 (final stage report, ss)
+     - 0
+     - 0
+     - not judged
+     - 2026-12-25-top-route-8b.rst
+   * - top-route-8d
+     - ``tsq_top``
+     - as 8c without the repeaters; slow padding stays in; repair slew margin 20%; GDS; SIGNOFF FAIL with slack and electrical open; skew 0.523 ns, met
+     - -0.184
+     - -0.305
+     - -0.007
+     - 0
+     - 0
+     - 346,710 (sign-off's cell area)
+     - 2026-12-25-top-route-8b.rst

@@ -11,25 +11,25 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run top-route-8 (runs/2026-12-25-top-route-8.rst),
+The picture is the routed top of run top-route-8d (runs/2026-12-25-top-route-8b.rst),
 with the four partitions along the south edge and the eight SRAMs above them.
 The dense patch between the two SRAMs of the lowest row is the sequencer slot.
 
 **Status: not signed off.** The event partition signs off: run event-eco-1
 gives SIGNOFF PASS in every check of the sign-off command. The top does not
-yet. Run top-route-8 took it to GDS with the committed scripts: the detailed
-router converged without a cap (no marker after iteration 22), every antenna
-round and the ECO stage routed clean again, and the sign-off command finds
-its routing, antenna, DRC and LVS clean. It judges the top SIGNOFF FAIL on
-three open items: one setup path at ss misses by 0.126 ns, 5 clock pins
-behind one configuration clock gate reach 220 ps of slew at tt against 150,
-and 92 pins exceed the 0.5 ns slew limit at ss. The project's clock figures
-miss the skew limit: 0.733 ns against 0.7. All three and the skew come from
-one cause: the global router takes some nets far round the crowded top of
-band A, up to five times their pins' box, and neither the tree stage nor the
-ECO stage's repair sees that on its estimates. The ECO stage now balances the
-routed clock tree again (skew 1.039 ns as routed, 0.733 ns after); the rest is
-open. Every open item is in signoff/pending.
+yet. Run top-route-8d took it to GDS with the committed scripts, from the
+route stage of run top-route-8 (the detailed router converged without a cap,
+no marker after iteration 22) through the ECO stage as now committed: it
+routes again the 78 nets that the global router had taken far round, along
+the partitions' north edges, and balances the routed clock tree on nominal
+arrivals. Its router and every antenna round ended clean. The sign-off
+command finds its routing, antenna, DRC, LVS and clock classes clean, and
+judges it SIGNOFF FAIL on two open items: setup misses by 0.184 ns at ss on
+two endpoints of the configuration read path and hold by 7 ps at ff on two
+scan-data pins, and 42 pins exceed the 0.5 ns slew limit at ss, most of them
+inputs of the top's clock-tree buffers on the tree's long upper nets, which
+the ECO stage holds from repair. The clock figures meet their limits: skew
+0.523 ns against 0.7. Every open item is in signoff/pending.
 
 ## Targets
 
@@ -45,16 +45,16 @@ open. Every open item is in signoff/pending.
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | event-eco-1 |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | event-eco-1 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack, clocks and electrical open (see the status above), 23 checks pass | top-route-8 |
-| top global route | no overflow | 0, 3.21 m of wire | top-route-8 |
-| top routing | clean | sign-off's routing, antenna, DRC and LVS clean; no router marker after iteration 22 of the uncapped route, after each antenna round and after the ECO stage's router | top-route-8 |
-| setup and hold, flat, extracted | met | **setup -0.125 ns at ss, missed** on one path in `func`; hold +0.369 ns at ss and +0.059 ns at ff; `shift` met | top-route-8, flat timing |
-| tap spread at ss | at most 150 ps | 42.3 ps (taps at 3.381 to 3.423 ns) | top-route-8, clock figures |
-| insertion delay | at most 6.0 ns | 5.502 ns, at a partition register | top-route-8, clock figures |
-| skew | at most 0.7 ns | **0.733 ns, missed** (1.039 ns as routed, before the ECO stage's clock balance), from a top register at 4.770 ns to a partition register at 5.502 ns; top registers 4.770 to 5.286 ns, SRAM pins 5.047 to 5.421 ns, partition registers 5.225 to 5.502 ns (an estimate, typical SRAM view) | top-route-8, clock figures |
-| hold buffers | under 8% of cell area | 0.94% | top-route-8, hold-buffer share |
-| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.599% (10.8 mV) at 145.8 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | top-route-8, signoff ir |
-| scan chains | every flip-flop, flushed | all 12 chains pass in the final netlists, the partitions' chains through the `test_mode` gate | top-route-8, scan shift simulation |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack and electrical open (see the status above), 28 checks pass | top-route-8d |
+| top global route | no overflow | 0, 3.21 m of wire | top-route-8 (route stage of top-route-8d) |
+| top routing | clean | sign-off's routing, antenna, DRC and LVS clean; no router marker after iteration 22 of the uncapped route, after each antenna round and after the ECO stage's router (iteration 23) and its antenna rounds | top-route-8d |
+| setup and hold, flat, extracted | met | **setup -0.184 ns at ss and hold -0.007 ns at ff, missed** in `func` (hold -0.007 ns at ff in `shift` too); hold +0.262 ns at ss | top-route-8d, flat timing |
+| tap spread at ss | at most 150 ps | 38.2 ps | top-route-8d, clock figures |
+| insertion delay | at most 6.0 ns | 5.520 ns, at a top register | top-route-8d, clock figures |
+| skew | at most 0.7 ns | 0.523 ns (0.857 ns as routed, before the ECO stage's clock balance), from a top register at 4.997 ns to a top register at 5.520 ns; top registers 4.997 to 5.520 ns, SRAM pins 5.009 to 5.518 ns, partition registers 5.233 to 5.506 ns (an estimate, typical SRAM view) | top-route-8d, clock figures |
+| hold buffers | under 8% of cell area | 0.71% of the design (0.90% of the top) | top-route-8d, hold-buffer share |
+| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.61% (11.0 mV) at 146.2 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | top-route-8d, signoff ir |
+| scan chains | every flip-flop, flushed | all 12 chains pass in the final netlists, the partitions' chains through the `test_mode` gate | top-route-8d, scan shift simulation |
 
 ## Layout of the repository
 
@@ -92,8 +92,9 @@ a clean checkout through `make signoff` in about four hours, resumed twice
 while the top's scripts changed, and gave SIGNOFF PASS for the partition and
 SIGNOFF FAIL for the top (runs/2026-12-24-top-route-3.rst). The top's stages
 run on 10 threads (`make final-top THREADS=10`). Run top-route-8 took the top
-from its tree database to GDS with the committed scripts: the route stage in
-111 minutes, the ECO stage with its clock balance in 37, the finish
-stage and its reports in a few more; the top's part of the sign-off took 14
-minutes. No clean checkout has been taken through `make signoff` since
-top-route-3, and the release run has not been made.
+from its tree database to GDS with the route stage in 111 minutes; run
+top-route-8d took that routed database through the ECO stage as now
+committed in 70 minutes, and the finish stage and its reports in a few more;
+the top's part of the sign-off took about 14 minutes. No clean checkout has
+been taken through `make signoff` since top-route-3, and the release run has
+not been made.
