@@ -436,7 +436,11 @@ OPENROAD_PYTHON := openroad -python -no_init -threads $(THREADS) -exit
 
 .PHONY: handoff handoff-selftest
 handoff: event-final final-top abstract-top
-	$(MAKE) flat-timing
+	@# A block that is not signed off is still handed off from its routed database, so a failing verdict of
+	@# the flat timing does not stop the folder; the manifest records each verdict and fails on any report
+	@# that is missing. The old reports go first, so that a check that does not run leaves none behind.
+	rm -f $(TIMING)/*.txt
+	-$(MAKE) -k flat-timing
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/partition $(HANDOFF)/scripts $(HANDOFF)/timing
 

@@ -9,10 +9,12 @@ south edge and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros above them.
 The ports and registers are given in the interface description, section
 Top-level ports, and the floorplan in the floorplan description.
 
-Every figure on this page comes from run top-route-4, the routed database
-that the hand-off views were written from. That run is not signed off (see
-State of the hand-off). Figures marked *estimate* rest on the SRAM's
-typical-only Liberty view or on an abstract of the partition.
+Every figure on this page comes from run top-route-8d, the routed database
+that the hand-off views were written from, unless it names another run.
+That run is not signed off. The sign-off command judges it SIGNOFF FAIL with
+slack and electrical open (see State of the hand-off). Figures marked
+*estimate* rest on the SRAM's typical-only Liberty view or on an abstract of
+the partition.
 
 Hand-off views
 --------------
@@ -23,7 +25,11 @@ Hand-off views
 sha256, the run name (``RUN``), the commit, the tool versions, the verdict of
 each timing report and the clock and hold-buffer figures against the
 specification's limits. The target fails when a listed file is missing or
-empty, when a file is not listed, or when a tool does not answer.
+empty, when a file is not listed, or when a tool does not answer. A failing
+flat timing verdict does not stop it, since a block that is not signed off is
+still handed off from its routed database: for top-route-8d the manifest
+lists the flat timing of ``func`` at ss and ff and of ``shift`` at ff as
+FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +63,15 @@ empty, when a file is not listed, or when a tool does not answer.
 
 The timing model is written in the functional mode from the extracted
 parasitics, with the clock propagated, so every arc of it already holds the
-block's clock insertion. It has no scan shift arcs. The antenna areas of the
-abstract are the gate area of every cell, SRAM and partition pin that a port's
-net reaches inside the block and the diffusion area of its drivers and diodes,
-as the masters in the final database give them
-(``flow/tsq_top/antenna_lef.py``). The SRAM's own LEF has no antenna values,
+block's clock insertion. It has no scan shift arcs. The clock reports
+average the registers of both clocks and are taken without a driving cell on
+the clock pins, so their mean is not the reference of the port budgets. The
+table under Clocks gives that reference for each clock.
+
+The antenna areas of the abstract are the gate area of every cell, SRAM and
+partition pin that a port's net reaches inside the block and the diffusion
+area of its drivers and diodes, as the masters in the final database give
+them (``flow/tsq_top/antenna_lef.py``). The SRAM's own LEF has no antenna values,
 and the flow's copy gives each SRAM input 0.06 um2, so a port that reaches an
 SRAM pin directly carries that assumed value. ``haddr[1:0]`` and
 ``htrans[0]`` reach nothing inside the block and have no antenna values.
@@ -70,7 +80,10 @@ Both SDC files source the sign-off installation's ``sdc.tcl`` for
 ``at_mean_arrival``, which sets each port delay against the register whose
 clock arrival is nearest the mean of the block's own registers. A chip
 session that reads the SDC needs that file, or it replaces those delays as
-described under Clocks.
+described under Clocks. Note that in an OpenSTA session without the block's
+database, ``sdc.tcl`` counts the SRAMs' and the partitions' clock pins among
+the registers and can take another reference register. On the netlist,
+SPEF and SDC of top-route-8d this moved the port slacks by at most 3 ps.
 
 Outline and pins
 ----------------
@@ -79,7 +92,7 @@ The die is 2,449.5 um by 2,040.0 um (5,325 sites by 750 rows), with the core
 equal to the die and no power ring. The pins are 1 um long and lie on the
 kit's routing tracks, on met2 at the north and south edges and on met3 at the
 west and east edges. Positions are the pin centres in um from the lower left
-corner of the block, read from the final DEF of top-route-4.
+corner of the block, read from the final DEF of top-route-8d.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +122,9 @@ corner of the block, read from the final DEF of top-route-4.
      - ``drn_data[127:0]``
      - met2
      - four groups of 32, centred at x = 431.5, 853.1, 1,596.4 and 2,018.0
-     - 1.84 um within a group, which holds channels 24j to 24j+23 and
-       timestamp bits 96+8j to 103+8j
+     - 1.84 um within a group, with one step of 1.38 um in each outer
+       group. Group j holds channels 24j to 24j+23 and timestamp bits 96+8j
+       to 103+8j.
    * - north
      - ``drn_valid``, ``drn_ready``
      - met2
@@ -133,11 +147,14 @@ corner of the block, read from the final DEF of top-route-4.
      - y = 528.70 to 566.78
      - 5.44 um, from south to north
 
-The layout reaches up to 0.24 um beyond the outline, where the met1 rails
-of the first and last rows are centred on the south and north edges, and the
-nwell of the row ends by 0.19 um at the west and east edges. The chip must
-keep its own shapes at the kit's spacing from these. The block uses met1 to
-met5 over its whole outline, and the abstract obstructs all five layers, so the chip routes around it and reaches each pin
+The layout reaches up to 0.24 um beyond the outline. At the south and north
+edges the met1 rails and the cells of the first and last rows reach 0.24 um
+past it, and so do the power grid's met4 straps, with their via stacks up to
+0.185 um past it on met2 and met3. At the west and east edges the nwell of
+the rows reaches 0.19 um past it. The chip must keep its own shapes at the
+kit's spacing from these. The block uses met1 to met5 over its whole outline,
+and the abstract obstructs all five layers over the outline and 0.24 um past
+the south and north edges, so the chip routes around it and reaches each pin
 from outside the edge. The H-tree runs on met4 in the channel between
 ``u_event1`` and ``u_event2`` and on met5 in band A, inside the block. The
 chip must keep its own wiring, fill and power grid out of the outline.
@@ -149,10 +166,11 @@ The supply pins are ``VPWR`` and ``VGND``. Their met5 straps run east to
 west across the whole block, 1.6 um wide, a pair every 27.2 um, and end at the
 west and east edges, where the chip connects to them. The met1 rails of the
 cell rows also end at the west and east edges and are part of the pins. The
-block's met4 straps run north to south between the partitions and the SRAMs
-and end within 2.5 um of the north and south edges.
+block's met4 straps run north to south outside the partitions and the SRAMs,
+and those that reach the south and north edges end 0.24 um past them, as
+read from the GDS.
 
-The sign-off drop analysis of top-route-4 fed each rail at the ends of its
+The sign-off drop analysis of top-route-8d fed each rail at the ends of its
 straps, 1 um inside the end, as listed in signoff/tsq_top.power.toml (written
 by ``scripts/power_sources.tcl`` from the power grid).
 
@@ -163,19 +181,19 @@ by ``scripts/power_sources.tcl`` from the power grid).
      - met5 ends, west and east
      - met4 ends, north and south
      - current
-     - drop (top-route-4)
+     - drop (top-route-8d)
    * - ``VPWR``
      - 148
      - 176
-     - 79.5 mA (143.1 mW at 1.8 V), *estimate*
-     - 0.56% (10.1 mV), *estimate*
+     - 81.2 mA (146.2 mW at 1.8 V), *estimate*
+     - 0.61% (11.0 mV), *estimate*
    * - ``VGND``
      - 150
      - 170
-     - 79.5 mA, *estimate*
-     - 0.42% (7.6 mV), *estimate*
+     - 81.2 mA, *estimate*
+     - 0.53% (9.6 mV), *estimate*
 
-The power of 143.1 mW takes each SRAM at its Liberty power plus 5 mW and
+The power of 146.2 mW takes each SRAM at its Liberty power plus 5 mW and
 each partition at the 8.256 mW of its own run, so the current and the drop
 are estimates. Of the specification's 3% static drop, the block's own grid
 takes 2% and each partition 1%, and the chip's grid up to the strap ends is
@@ -195,7 +213,7 @@ registers and the SRAM clock pins. ``hclk`` enters on the west edge at y =
 clocks are asynchronous. The chip must deliver each with the slew of a
 ``sky130_fd_sc_hd__buf_2`` into the pin or better.
 
-.. list-table:: Clock figures of ``smp_clk`` at ss, flat, top-route-4
+.. list-table:: Clock figures of ``smp_clk`` at ss, flat, top-route-8d
    :header-rows: 1
 
    * - figure
@@ -203,29 +221,35 @@ clocks are asynchronous. The chip must deliver each with the slew of a
      - measured
    * - tap spread
      - at most 150 ps
-     - 23.3 ps (taps at 2.946 to 2.969 ns)
+     - 38.2 ps (taps at 3.389 to 3.427 ns)
    * - insertion delay
      - at most 6.0 ns
-     - 5.092 ns at an SRAM clock pin, *estimate*
+     - 5.520 ns at a top register
    * - skew over the sample domain
      - at most 0.7 ns
-     - 0.678 ns, from a read capture flop at 4.413 ns to an SRAM clock pin,
-       *estimate*
+     - 0.523 ns, from a top register at 4.997 ns to a top register at
+       5.520 ns
    * - top registers
      -
-     - 4.413 to 5.064 ns
+     - 4.997 to 5.520 ns
+   * - SRAM clock pins
+     -
+     - 5.009 to 5.518 ns, *estimate*
    * - partition registers
      -
-     - 4.790 to 5.048 ns
+     - 5.233 to 5.506 ns
    * - hold buffers
      - under 8% of the cell area
-     - 0.63% (544 cells over both levels)
+     - 0.71% (632 cells over both levels)
+
+The earliest and the latest clock pin are top registers, so the skew and the
+insertion delay do not rest on the SRAM's view.
 
 Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The table gives that mean at each corner,
 read back in a session of the routed top with its functional SDC.
 
-.. list-table:: Mean clock arrival at the top's registers (ns), top-route-4
+.. list-table:: Mean clock arrival at the top's registers (ns), top-route-8d
    :header-rows: 1
 
    * - clock
@@ -233,13 +257,13 @@ read back in a session of the routed top with its functional SDC.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``smp_clk``
-     - 4.841
-     - 2.713
-     - 1.801
+     - 5.129
+     - 2.861
+     - 1.893
    * - ``hclk``
-     - 1.022
-     - 0.574
-     - 0.386
+     - 1.044
+     - 0.590
+     - 0.394
 
 The budgets hold as stated when the chip's registers at the other end of each
 path see the clock edge at the same time as the block's mean register, so the
@@ -253,13 +277,16 @@ virtual clock whose source latency is the mean arrival above, the budgets set
 against it, and ``smp_clk`` and ``hclk`` propagated. The view carries the
 block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, and with an ideal clock OpenSTA takes that delay off both the launch and
-the capture side, which made every input look about 4 ns late and every
-output about 4 ns early in the read-back. With propagated clocks the view gave
-the block's own port slacks within 0.2 ns on the outputs, and up to 0.62 ns
-more setup slack at ss and 0.20 ns more hold slack at ff on the inputs. The
+the capture side, which made every input look about 5 ns late and every
+output about 5 ns early in the read-back. With propagated clocks the view gave
+the block's own port slacks within 0.21 ns on the outputs, and up to 0.67 ns
+more setup slack at ss and 0.22 ns more hold slack at ff on the inputs. The
 view's check arcs were probably written without the block's 5% on-chip
-variation, which was not traced further. The block's own figures below are
-the ones to sign against.
+variation, which was not traced further. In the views of top-route-8d the
+``max_clock_tree_path`` arc of ``smp_clk`` is below its
+``min_clock_tree_path`` arc on the falling edge at every corner and on both
+edges at ff, which matters only with an ideal clock. The block's own figures
+below are the ones to sign against.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1
@@ -268,53 +295,57 @@ the ones to sign against.
      - clock
      - input delay (max, min)
      - output delay (max, min)
-     - block slack at ss, setup and hold (top-route-4)
+     - block slack at ss, setup and hold (top-route-8d)
    * - ``smp_d0``, ``smp_d1``
      - ``smp_clk``
      - 4.9 ns, 0 ns
      -
-     - +3.061 ns, +1.916 ns, *estimate* (ends at the partition's abstract)
+     - +3.163 ns, +1.727 ns, *estimate* (ends at the partition's abstract)
    * - ``drn_ready``
      - ``smp_clk``
      - 6.1 ns, 0 ns
      -
-     - +1.029 ns, +0.663 ns
+     - +0.940 ns, +0.487 ns
    * - ``drn_data``, ``drn_valid``
      - ``smp_clk``
      -
      - 6.1 ns, 0 ns
-     - +3.623 ns, +0.928 ns
+     - +3.672 ns, +0.960 ns
    * - ``arm_in``
      - ``smp_clk``
      - 6.7 ns, 0 ns
      -
-     - +1.649 ns, +0.342 ns
+     - +0.628 ns, +0.691 ns
    * - ``trig_out``
      - ``smp_clk``
      -
      - 6.7 ns, 0 ns
-     - +2.674 ns, +1.689 ns
+     - +2.708 ns, +1.688 ns
    * - AHB-Lite inputs, ``hresetn``
      - ``hclk``
      - 9.0 ns, 0 ns
      -
-     - +1.132 ns, +0.381 ns
+     - +1.115 ns, +0.370 ns
    * - AHB-Lite outputs
      - ``hclk``
      -
      - 9.0 ns, 0 ns
-     - +8.635 ns, +1.087 ns
+     - +8.616 ns, +1.026 ns
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 6.1 ns, 0 ns
      - 6.1 ns, 0 ns
-     - +1.786 ns, +1.135 ns
+     - +1.196 ns, +0.645 ns
 
 The worst setup slack of the AHB-Lite inputs is ``hresetn`` into the sample
 domain's synchronizer, which is timed by the crossing bound of 12.2 ns. At ff
-the smallest hold slack is +0.057 ns on ``arm_in``. Inputs are driven like a
-``sky130_fd_sc_hd__buf_2`` and outputs see 10 fF, ``trig_out`` 20 fF because
-it goes to a pad. So the chip has the budget itself outside the block. A
+the smallest hold slack at a port is +0.071 ns, from the AHB-Lite write data
+into the slave's data register, and the next is +0.077 ns on ``drn_ready``.
+The block's own timing misses, setup at ss and hold at ff (see State of the
+hand-off), lie on paths inside the top and reach no port.
+
+Inputs are driven like a ``sky130_fd_sc_hd__buf_2`` and outputs see 10 fF,
+``trig_out`` 20 fF because it goes to a pad. So the chip has the budget itself outside the block. A
 4.9 ns input budget, for example, must hold the clock-to-output time of the
 front end's register and the wire to the ``smp_d*`` pin, and a 6.1 ns output
 budget must hold the wire from ``drn_data`` and the setup time of the memory
@@ -340,7 +371,7 @@ held at 0, and ``scan_out[11:8]`` follow the last flip-flops of the top's
 chains. ``test_mode`` also opens every clock gate and bypasses both reset
 synchronizers, so the chip's test controller owns the resets while it is 1.
 
-.. list-table:: Scan chains, final netlists of top-route-4
+.. list-table:: Scan chains, final netlists of top-route-8d
    :header-rows: 1
 
    * - chain
@@ -389,8 +420,8 @@ A path from one chip's ``trig_out`` to another's ``arm_in`` runs through two
 pads and the board in one cycle. With both chips' clocks aligned at their mean
 register arrival, the budgets leave 12.2 - 6.7 = 5.5 ns after the edge for
 ``trig_out`` to reach its pin and take 6.7 ns after the edge at the receiving
-pin, so 1.2 ns remain for the pads and the board. Run top-route-4 gives
-``trig_out`` 2.674 ns and ``arm_in`` 1.649 ns of setup slack at ss beyond
+pin, so 1.2 ns remain for the pads and the board. Run top-route-8d gives
+``trig_out`` 2.708 ns and ``arm_in`` 0.628 ns of setup slack at ss beyond
 these budgets. The four chips' ``smp_clk`` must be aligned for that, and
 ``arm_in[0]`` must reach all four chips in the same cycle.
 
@@ -420,7 +451,7 @@ Flat timing of both levels with extracted parasitics shows the slack of
 every path across each partition's boundary. All four placements meet their
 budgets in both modes.
 
-.. list-table:: Worst flat slack across the partition boundary (ns), ``func``, top-route-4
+.. list-table:: Worst flat slack across the partition boundary (ns), ``func``, top-route-8d
    :header-rows: 1
 
    * - placement
@@ -429,29 +460,30 @@ budgets in both modes.
      - output setup, ss
      - output hold, ff
    * - ``u_event0`` (R0)
-     - +1.831
-     - +0.516
-     - +4.126
-     - +0.140
+     - +1.928
+     - +0.488
+     - +3.535
+     - +0.210
    * - ``u_event1`` (R0)
-     - +2.176
-     - +0.427
-     - +3.184
-     - +0.078
+     - +1.522
+     - +0.417
+     - +2.283
+     - +0.177
    * - ``u_event2`` (MY)
-     - +1.593
-     - +0.517
-     - +4.874
-     - +0.029
+     - +1.470
+     - +0.523
+     - +4.845
+     - +0.113
    * - ``u_event3`` (MY)
-     - +1.762
-     - +0.557
-     - +6.030
-     - +0.082
+     - +0.884
+     - +0.525
+     - +5.074
+     - +0.208
 
-Hold at ss is at least +0.301 ns. In ``shift`` the setup slacks are above
-+25 ns and the hold slacks are those of ``func``. Setup at ss is +0.128 ns
-and hold at ff +0.029 ns over the whole design in ``func``.
+Hold at ss is at least +0.512 ns. In ``shift`` the setup slacks are above
++24 ns and the hold slacks are those of ``func``. Over the whole design in
+``func``, setup at ss is -0.184 ns and hold at ff -0.007 ns, both missed on
+paths inside the top, and hold at ss is +0.262 ns.
 
 If the partition is rebuilt, its views and GDS change under the top, and the
 integrator must check these again on the new top:
@@ -459,8 +491,10 @@ integrator must check these again on the new top:
 * the partition's pin positions and its clock pin's local point, which the
   top's floorplan fixes, so the abstract must keep them exactly;
 * the partition's own mean clock latency, against which each tap was padded
-  (six ``clkbuf_16`` at each tap in top-route-4, for 1.890 ns inside the
-  partition at ss), and so the tap spread, insertion delay and skew;
+  (eight ``clkbuf_16`` ahead of each tap in top-route-8d, six from the tree
+  stage and two from the ECO stage's clock balance, for 1.890 ns inside the
+  partition at ss by its clock report), and so the tap spread, insertion
+  delay and skew;
 * flat timing at ss and ff in both modes, with the boundary slacks of all
   four placements, and the hold-buffer share;
 * the top's own timing models, which hold the partition's timing, and the
@@ -469,10 +503,14 @@ integrator must check these again on the new top:
 State of the hand-off
 ---------------------
 
-The views come from run top-route-4, which is not signed off at the top. Its
-detailed routing did not converge in the middle of band A and the sequencer
-slot, which leaves router markers, shorts, DRC and antenna faults and slew
-misses in the GDS and netlist. Flat timing meets setup and hold in both modes,
-and the clock figures and hold-buffer share are within their limits, all on
-that routing. The partition is signed off. Every open item, with its figure
-and cause, is in signoff/pending, and the release notes list them.
+The views come from run top-route-8d, which is not signed off at the top.
+Its routing is finished, and the sign-off command finds no routing, antenna,
+DRC or LVS fault in it. Its clock checks pass, and the clock figures and the
+hold-buffer share are within their limits. The command judges it SIGNOFF
+FAIL on two open items, slack and slew. Setup misses by 0.184 ns at ss on
+two endpoints of the configuration read path, and hold by 0.007 ns at ff on
+two scan-data pins, both inside the top. At ss 42 pins exceed the 0.5 ns
+slew limit, worst 0.586 ns, most of them inputs of the top's clock-tree
+buffers. Flat timing shows the same two timing misses. The partition is signed off. Every open
+item, with its figure and cause, is in signoff/pending, and the release
+notes list them.

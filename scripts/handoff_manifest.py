@@ -23,7 +23,7 @@ for corner in CORNERS:
     CONTENTS += [
         (f"tsq_top_{corner}.lib", f"timing model of tsq_top at {corner}, functional mode"),
         (f"tsq_top.{corner}.spef", f"extracted parasitics of tsq_top at {corner}"),
-        (f"tsq_top_clock_{corner}.txt", f"clock arrival at the top's registers at {corner}, the port budgets' reference"),
+        (f"tsq_top_clock_{corner}.txt", f"clock latency over all of the top's registers, both clocks together, at {corner}, without the driving cell on the clock pins"),
     ]
 CONTENTS += [
     ("partition/tsq_event.lef", "abstract of the event partition with antenna areas"),
