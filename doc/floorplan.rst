@@ -133,7 +133,7 @@ Slot assignment
 ~~~~~~~~~~~~~~~
 
 Column *j* of both banks holds channels 24j to 24j+23, which come from partition
-*j*, so we place column *j* above partition *j* as far as the slots allow. The
+*j*, so column *j* sits above partition *j* as far as the slots allow. The
 partition centers are at x = 461.61, 970.37, 1,479.13 and 1,987.89 um, and the slot
 centers at 481.39 (west), 1,224.75 (middle) and 1,968.11 um (east) in rows 2 and 3
 and at 381.57 and 2,067.93 um in row 1. Columns 0 and 3 of both banks take four of
@@ -183,7 +183,7 @@ Channels and gaps
 
 Nothing routes across an SRAM except on met5, which runs east and west, so every
 net that goes north past a row uses the column gaps or the side strips, and every
-net to a port along a row uses the channel above or below it. We size both from
+net to a port along a row uses the channel above or below it. Both are sized from
 the nets that cross and the tracks that the global router may use, after its
 layer adjustments (met1 0.45, met2 0.35, met3 0.2, met4 0.2, met5 0.1).
 
@@ -322,7 +322,7 @@ partition's own met4.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The requirements allow 3% of static drop on each rail. We give the top 2% (36 mV
+The requirements allow 3% of static drop on each rail. The top gets 2% (36 mV
 at 1.8 V) and each partition 1% (18 mV), because the drops add: the current of a
 partition's cells crosses the top's grid before it reaches the partition's pins.
 The chip feeds the block only at its edges, so the sources are the ends of the

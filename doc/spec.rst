@@ -92,8 +92,8 @@ parameter.
 Trigger units
 -------------
 
-Every unit is evaluated on both samples of a cycle. We call the earlier sample
-of a cycle sample 0 (``smp_d0``) and the later one sample 1 (``smp_d1``).
+Every unit is evaluated on both samples of a cycle. The earlier sample
+of a cycle is sample 0 (``smp_d0``) and the later one sample 1 (``smp_d1``).
 Sample 1 is taken 6.1 ns after sample 0 by the front end.
 
 Word recognizer

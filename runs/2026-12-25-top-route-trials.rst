@@ -5,15 +5,15 @@ Run top-route-4 left its detailed routing unfinished in two places: the
 middle of band A (x 1,100 to 1,700 um, y 500 to 700 um) and a patch of the
 sequencer slot (x 1,100 to 1,450 um, y 700 to 920 um). Its global route had no
 overflow, but the detailed router started from 40,078 markers, almost all
-met1 shorts and spacing between signal nets. We tried five changes that
+met1 shorts and spacing between signal nets. Five changes were tried that
 should make global routing see what the detailed router finds there, or give
-the router more room, and judged each one at global route and after the
+the router more room, and each was judged at global route and after the
 detailed router's first two iterations. None of them is in the flow.
 
 What is in the hot spots
 ------------------------
 
-We read the cells and nets in the two places from top-route-4's tree-stage
+The cells and nets in the two places were read from top-route-4's tree-stage
 database, and the markers after iteration 1 of trial e0 (below) by the master
 of the cell under each met1 marker.
 
