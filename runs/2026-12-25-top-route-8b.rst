@@ -233,6 +233,23 @@ The skew came out 22 ps over the balance's prediction of 0.501 ns. A second
 sign-off run with ``--record`` then wrote top-route-8d's figures to
 ``runs/signoff.csv`` (the same verdicts, its record check not compared).
 
+Trial top-route-8e, stopped
+---------------------------
+
+A copy of the working build in a scratch worktree ran the ECO stage of
+top-route-8d with the repair's setup margin at 0.35 ns and its hold margin at
+0.1 ns, to cover the gaps above. The repair printed::
+
+    eco: after repair, setup_wns_ns_slow 0.027 ... hold_wns_ns_fast 0.100
+    eco: 401 cells added (401 buffers, 68 for hold), 353 resized, 514 rewired, 1 removed (1 buffers)
+    eco: 10533 nets routed again
+
+So the repair did not reach the setup margin, and its estimate of setup at
+ss came out lower than 8d's (+0.027 against +0.114 ns), with 68 hold buffers
+in place of 6. Its router had 66 markers after iteration 26, 63 minutes in,
+and was stopped there so that the session could land between runs. It was
+not judged, and its margins are not in the flow.
+
 What is still open, and why
 ---------------------------
 

@@ -437,3 +437,13 @@ router's total. Area is the placed standard-cell area with taps.
      - 0
      - 346,710 (sign-off's cell area)
      - 2026-12-25-top-route-8b.rst
+   * - top-route-8e
+     - ``tsq_top``
+     - trial: as 8d with repair margins of 0.35 ns for setup and 0.1 ns for hold, in a scratch worktree; stopped in the ECO router at 66 markers after iteration 26; not judged
+     - +0.027 (repair's estimate)
+     - not recorded
+     - +0.100 (repair's estimate, ff)
+     - 0
+     - 66 when stopped
+     - not judged
+     - 2026-12-25-top-route-8b.rst
