@@ -226,7 +226,7 @@ pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
-eco-top: $(TOP)/5_2_eco.odb
+eco-top: $(TOP)/5_3_eco_final.odb
 final-top: $(TOP)/6_final.odb
 top: final-top
 
@@ -279,28 +279,48 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/route.tcl)
 	@cat $(TOP)/reports/route_summary.txt
 
-# ECO on the routed database: the last slew, setup and hold repair, routed again in place around the
-# clock nets, then its parasitics and timing at both corners
+# ECO on the routed database, in two rounds, each routed in place around the clock nets that it leaves
+# alone, then extracted and timed at both corners. The second reads every net that the first did not change
+# on the first's extracted parasitics.
+ECO_ROUND_SCRIPTS := flow/tsq_top/detours.py flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl flow/tsq_top/clock_clone.tcl \
+  flow/tsq_top/useful_skew.tcl flow/tsq_top/routed_slew.tcl
+
+# One round: prefix, input and output checkpoints, switches
+define eco_round
+	$(call run,$(1)_detours,$(TOP),ODB=$(TOP)/$(2).odb OUTPUT=$(TOP)/reports/$(1)_detours.txt $(OPENROAD_PYTHON) flow/tsq_top/detours.py)
+	@tail -n 1 $(TOP)/logs/$(1)_detours.log
+	$(call run,$(1),$(TOP),$(TOP_ENV) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PREFIX=$(1) ECO_OWN_DIODES=1 $(4) $(OPENROAD) flow/tsq_top/eco.tcl)
+	$(call run,$(1)_extract_slow,$(TOP),$(TOP_ENV) STAGE=$(3) CORNER=slow $(OPENROAD) flow/common/extract.tcl)
+	$(call run,$(1)_extract_fast,$(TOP),$(TOP_ENV) STAGE=$(3) CORNER=fast $(OPENROAD) flow/common/extract.tcl)
+	$(call run,$(1)_func_slow,$(TOP),$(TOP_ENV) STAGE=$(3) MODE=func CORNER=slow CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_top.func.sdc $(OPENROAD) flow/common/report_corner.tcl)
+	$(call run,$(1)_func_fast,$(TOP),$(TOP_ENV) STAGE=$(3) MODE=func CORNER=fast CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_top.func.sdc $(OPENROAD) flow/common/report_corner.tcl)
+	@cat $(TOP)/reports/$(1)_summary.txt $(TOP)/reports/$(3)_func_*_timing.txt
+endef
+
+# First round: net names apart from instance names, the route stage's result extracted, the detoured nets
+# routed again, and clock nets over the slew limit split between their buffer and a copy beside it; no
+# balance and no repair, since placement estimates read the tree's long upper nets up to 0.6 ns early
 $(TOP)/stamps/eco: FORCE $(TOP)/5_route.odb
-	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl flow/tsq_top/detours.py flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl $(TOP_COMMON))
+	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
 
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	$(call run,eco_names,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/names.tcl)
-	$(call run,eco_detours,$(TOP),ODB=$(TOP)/5_1_named.odb OUTPUT=$(TOP)/reports/eco_detours.txt $(OPENROAD_PYTHON) flow/tsq_top/detours.py)
-	@tail -n 1 $(TOP)/logs/eco_detours.log
 	$(call run,eco_extract_slow,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=slow $(OPENROAD) flow/common/extract.tcl)
 	$(call run,eco_extract_fast,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=fast $(OPENROAD) flow/common/extract.tcl)
-	$(call run,eco,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/eco.tcl)
-	$(call run,eco_routed_extract_slow,$(TOP),$(TOP_ENV) STAGE=5_2_eco CORNER=slow $(OPENROAD) flow/common/extract.tcl)
-	$(call run,eco_routed_extract_fast,$(TOP),$(TOP_ENV) STAGE=5_2_eco CORNER=fast $(OPENROAD) flow/common/extract.tcl)
-	$(call run,eco_func_slow,$(TOP),$(TOP_ENV) STAGE=5_2_eco MODE=func CORNER=slow CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_top.func.sdc $(OPENROAD) flow/common/report_corner.tcl)
-	$(call run,eco_func_fast,$(TOP),$(TOP_ENV) STAGE=5_2_eco MODE=func CORNER=fast CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_top.func.sdc $(OPENROAD) flow/common/report_corner.tcl)
-	@cat $(TOP)/reports/eco_summary.txt $(TOP)/reports/5_2_eco_func_*_timing.txt
+	$(call eco_round,eco,5_1_named,5_2_eco,ECO_CLOCK_CLONES=1 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=0)
+
+# Second round: the clock balance, useful skew for the last setup misses, buffers for the slew misses that
+# only routed wires show, and the slew, setup and hold repair
+$(TOP)/stamps/eco_final: FORCE $(TOP)/5_2_eco.odb
+	$(call stamp,$(TOP)/5_2_eco.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
+
+$(TOP)/5_3_eco_final.odb: $(TOP)/stamps/eco_final
+	$(call eco_round,eco_final,5_2_eco,5_3_eco_final,ECO_CLOCK_CLONES=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1)
 
 # Fill, checks, database, DEF, netlist and GDS with the partitions' and SRAMs' layouts merged in, then
 # parasitics at every corner, timing in both modes and the picture
-$(TOP)/stamps/finish: FORCE $(TOP)/5_2_eco.odb $(EVENT)/6_final.gds
-	$(call stamp,$(TOP)/5_2_eco.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
+$(TOP)/stamps/finish: FORCE $(TOP)/5_3_eco_final.odb $(EVENT)/6_final.gds
+	$(call stamp,$(TOP)/5_3_eco_final.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
 	$(call run,finish,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/finish.tcl)

@@ -423,8 +423,12 @@ routing cells lie in the same strip. The ECO stage therefore routes those
 nets again (``flow/tsq_top/detours.py`` lists them), with no layer
 adjustment in its incremental global route, which routes only the nets that
 the stage changes: in run top-route-8b 7 nets were left over the measure
-(5,990 um), 5 of the 78 and 2 others. It then balances the routed tree once
-more (``flow/tsq_top/clock_balance.tcl``, described in the specification).
+(5,990 um), 5 of the 78 and 2 others. In the same first round it splits the
+tree's slow clock nets, and its second round balances the routed tree once
+more on the first round's extracted parasitics
+(``flow/tsq_top/clock_balance.tcl``, described in the specification). After
+the first round of run top-route-8h, 25 nets were still over the measure
+(30,709 um, 2 of them clock nets), and the second round routes them again.
 The crowding of that strip itself is not mended.
 
 The two sides of the split are then compared at ss: the tap plus the

@@ -438,13 +438,30 @@ and the clock figures of the routed design.
 The global router takes some of the tree's nets far round where band A is
 crowded, since clock nets may use met3 to met5 only, and the routed tree then
 spreads by about 1.0 ns (trial top-route-7e). The ECO stage therefore works
-on the tree once more, on the extracted parasitics of the routed design:
+on the tree once more, in two rounds. Each round routes its changes in place
+around the clock nets that it leaves alone, and its result is extracted
+before the next step reads it.
+
+The first round changes only what placement estimates cannot judge:
 
 - It routes again every net that the route stage took round, those with more
   than twice the half-perimeter of their pins' box plus 100 um of wire,
   clock and signal nets alike.
-- It gives every clock net whose slowest load sees more than 0.45 ns of slew
-  at ss a ``clkbuf_16`` repeater halfway to its far loads.
+- It splits every clock net whose slowest load sees more than 0.45 ns of
+  slew at ss (90% of the limit) between its buffer and a copy of that buffer
+  beside it on the same input net: along the axis on which the loads spread
+  further, the loads on one side of the buffer move to the copy, or the
+  farther half where all lie on one side. No load changes depth. Such a
+  net's slew comes from its driver's load (0.36 to 0.38 pF of wire on the
+  ``clkbuf_16`` nets of run top-route-8d, whose loads read within 0.01 ns of
+  the driver's output), so halving the load halves the slew's growth. A
+  split subtree comes earlier, by up to 0.5 ns at ss (trial top-route-8f),
+  so the balance must follow on the split tree's extracted parasitics:
+  placement estimates read the tree's long upper nets up to 0.6 ns early.
+
+The second round reads every net that the first did not change on the
+first's extracted parasitics:
+
 - It balances the tree: each leaf, read buffer and clock gate moves toward
   one common arrival by whole ``clkbuf_8`` stages of about 0.2 ns, padding
   goes in ahead of early units and comes out ahead of late ones, each
@@ -452,11 +469,24 @@ on the tree once more, on the extracted parasitics of the routed design:
   three further stages copied from their own padding. The common arrival is
   the one with the least predicted spread, counting 1 ps for each stage
   moved, and no arrival may pass the 6.0 ns of insertion delay.
+- A register whose setup slack at ss stays under the repair's 0.1 ns margin,
+  and whose own outgoing paths keep 0.35 ns, moves behind one ``clkbuf_8``
+  stage on its clock net (useful skew). The configuration read path, from
+  ``u_config_ctrl.reg_address`` to ``u_config_ctrl.access_read_data``, has
+  11.2 ns of logic at ss, and repair alone reached +0.027 ns on it.
+- A signal net with a load over 0.475 ns of slew at ss on its routed wire
+  gets one ``buf_8`` that takes its loads, beside the driver or, with one
+  load, halfway to it. Repair estimates every net that it changes from
+  placement, and left three such pins over the limit after each round.
+- It repairs slew, setup (0.1 ns margin) and hold (0.05 ns margin).
 
 All arrivals are compared at their nominal delay, midway between early and
-late as the clock figures take them: the stage divides the late arrivals
-that it reads by the SDC's late derate. Every net that the stage routes again
-is read on its placement estimate until it is routed.
+late as the clock figures take them: the balance divides the late arrivals
+that it reads by the SDC's late derate. Every net that a round changes is
+read on its placement estimate until it is routed. Both rounds place their
+antenna diodes themselves, one beside each pin that ``check_antennas``
+marks, because ``repair_antennas`` stopped with a segmentation fault on a
+database with the split clock nets.
 
 Test
 ----

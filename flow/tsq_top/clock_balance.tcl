@@ -241,9 +241,12 @@ foreach driver_name {clock_htree_root clock_htree_center clock_htree_west clock_
     set balance_skipped "[$net getName] has no wire"
   }
 }
+if {!$::eco_balance} {
+  set balance_skipped "left out in this round"
+}
 if {$balance_skipped ne ""} {
   puts "balance: left out, $balance_skipped"
-  set channel [open $report_dir/eco_clock_balance.txt w]
+  set channel [open $report_dir/${eco_prefix}_clock_balance.txt w]
   puts $channel "skipped $balance_skipped"
   close $channel
   return
@@ -356,7 +359,7 @@ puts [format "balance: %d stages at each tap, common arrival %.3f ns, predicted 
   $balance_tap_stages $balance_target $predicted $predicted_low $predicted_high]
 
 # Changes
-set balance_report [open $report_dir/eco_clock_balance.txt w]
+set balance_report [open $report_dir/${eco_prefix}_clock_balance.txt w]
 puts $balance_report "# clock balance of the ECO stage at slow, on the extracted parasitics of the routed design,"
 puts $balance_report "# nominal arrivals (late over the late derate)"
 puts $balance_report "late_derate $balance_derate"
@@ -374,7 +377,7 @@ foreach unit $units {
     [llength $removals] $stages $shift]
   for {set index 0} {$index < abs($stages)} {incr index} {
     if {$stages > 0} {
-      balance_add_pad $inst $input $balance_pad_master "[$inst getName]_pad2_$index"
+      balance_add_pad $inst $input $balance_pad_master "[$inst getName]_pad${balance_pass}_$index"
       incr balance_added
     } else {
       balance_remove_pad $inst $input

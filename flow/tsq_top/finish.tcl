@@ -3,7 +3,7 @@ source flow/common/session.tcl
 source flow/tsq_top/settings.tcl
 
 start_top_session slow
-load_checkpoint 5_2_eco
+load_checkpoint 5_3_eco_final
 set block [ord::get_db_block]
 
 # Decap and fill
