@@ -356,4 +356,10 @@ before run top-route-5.
        top-route-8), worst 0.586 ns, most of them inputs of the top's clock
        tree buffers on the tree's upper nets, which the ECO stage holds from
        repair; a try with repeaters on those nets failed (run top-route-8c).
+       Run release-1, the clean run of release 1.0: 38 such pins, worst
+       0.563 ns. The two-round ECO stage after it splits those nets between
+       their buffer and a copy and buffers signal nets on their routed slew:
+       in run top-route-8h no clock pin was left over the limit, but 25
+       signal pins were, worst 0.912 ns on two nets that its second round
+       routed again with its own diodes (runs/2026-12-26-top-route-8f.rst).
        Sign-off's electrical class, open

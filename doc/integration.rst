@@ -9,10 +9,13 @@ south edge and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros above them.
 The ports and registers are given in the interface description, section
 Top-level ports, and the floorplan in the floorplan description.
 
-Every figure on this page comes from run top-route-8d, the routed database
-that the hand-off views were written from, unless it names another run.
-That run is not signed off. The sign-off command judges it SIGNOFF FAIL with
-slack and electrical open (see State of the hand-off). Figures marked
+Release 1.0 is handed off from run release-1, a clean ``make signoff`` of
+commit 03c64d3 (runs/2026-12-26-release-1.rst). The sign-off command judges
+its top SIGNOFF FAIL with slack (hold -0.027 ns at ff) and electrical (38
+clock-tree pins over the slew limit at ss) open. The clock figures and the
+mean clock arrivals below are from run release-1. Every other figure on this
+page comes from run top-route-8d, whose hand-off views were read back, and
+was not read again on release-1's database; each such table names its run. Figures marked
 *estimate* rest on the SRAM's typical-only Liberty view or on an abstract of
 the partition.
 
@@ -27,9 +30,8 @@ each timing report and the clock and hold-buffer figures against the
 specification's limits. The target fails when a listed file is missing or
 empty, when a file is not listed, or when a tool does not answer. A failing
 flat timing verdict does not stop it, since a block that is not signed off is
-still handed off from its routed database: for top-route-8d the manifest
-lists the flat timing of ``func`` at ss and ff and of ``shift`` at ff as
-FAIL.
+still handed off from its routed database: for release-1 the manifest
+lists the flat timing of ``func`` and ``shift`` at ff as FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +215,7 @@ registers and the SRAM clock pins. ``hclk`` enters on the west edge at y =
 clocks are asynchronous. The chip must deliver each with the slew of a
 ``sky130_fd_sc_hd__buf_2`` into the pin or better.
 
-.. list-table:: Clock figures of ``smp_clk`` at ss, flat, top-route-8d
+.. list-table:: Clock figures of ``smp_clk`` at ss, flat, release-1
    :header-rows: 1
 
    * - figure
@@ -221,26 +223,26 @@ clocks are asynchronous. The chip must deliver each with the slew of a
      - measured
    * - tap spread
      - at most 150 ps
-     - 38.2 ps (taps at 3.389 to 3.427 ns)
+     - 53.9 ps (taps at 3.166 to 3.220 ns)
    * - insertion delay
      - at most 6.0 ns
-     - 5.520 ns at a top register
+     - 5.402 ns at a top register
    * - skew over the sample domain
      - at most 0.7 ns
-     - 0.523 ns, from a top register at 4.997 ns to a top register at
-       5.520 ns
+     - 0.606 ns, from a top register at 4.796 ns to a top register at
+       5.402 ns
    * - top registers
      -
-     - 4.997 to 5.520 ns
+     - 4.796 to 5.402 ns
    * - SRAM clock pins
      -
-     - 5.009 to 5.518 ns, *estimate*
+     - 4.860 to 5.200 ns, *estimate*
    * - partition registers
      -
-     - 5.233 to 5.506 ns
+     - 5.010 to 5.299 ns
    * - hold buffers
      - under 8% of the cell area
-     - 0.71% (632 cells over both levels)
+     - 0.64% (561 cells over both levels)
 
 The earliest and the latest clock pin are top registers, so the skew and the
 insertion delay do not rest on the SRAM's view.
@@ -249,7 +251,7 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The table gives that mean at each corner,
 read back in a session of the routed top with its functional SDC.
 
-.. list-table:: Mean clock arrival at the top's registers (ns), top-route-8d
+.. list-table:: Mean clock arrival at the top's port registers (ns), release-1
    :header-rows: 1
 
    * - clock
@@ -257,13 +259,13 @@ read back in a session of the routed top with its functional SDC.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``smp_clk``
-     - 5.129
-     - 2.861
-     - 1.893
+     - 4.936
+     - 2.763
+     - 1.826
    * - ``hclk``
-     - 1.044
-     - 0.590
-     - 0.394
+     - 0.981
+     - 0.550
+     - 0.372
 
 The budgets hold as stated when the chip's registers at the other end of each
 path see the clock edge at the same time as the block's mean register, so the
@@ -503,14 +505,15 @@ integrator must check these again on the new top:
 State of the hand-off
 ---------------------
 
-The views come from run top-route-8d, which is not signed off at the top.
-Its routing is finished, and the sign-off command finds no routing, antenna,
-DRC or LVS fault in it. Its clock checks pass, and the clock figures and the
-hold-buffer share are within their limits. The command judges it SIGNOFF
-FAIL on two open items, slack and slew. Setup misses by 0.184 ns at ss on
-two endpoints of the configuration read path, and hold by 0.007 ns at ff on
-two scan-data pins, both inside the top. At ss 42 pins exceed the 0.5 ns
-slew limit, worst 0.586 ns, most of them inputs of the top's clock-tree
-buffers. Flat timing shows the same two timing misses. The partition is signed off. Every open
+The views of release 1.0 come from run release-1, which is not signed off
+at the top. Its routing is finished, and the sign-off command finds no
+routing, antenna, DRC or LVS fault in it. Its clock checks pass, and the
+clock figures and the hold-buffer share are within their limits. The command
+judges it SIGNOFF FAIL on two open items, slack and slew. Setup is met
+(+0.043 ns at ss); hold misses by 0.027 ns at ff on two endpoints inside the
+top, from ``u_trigger.u_condition.data0[49]_reg`` to
+``u_trigger.u_sequencer.data0[49]_reg``. At ss 38 pins exceed the 0.5 ns
+slew limit, worst 0.563 ns, inputs of the top's clock-tree buffers. Flat
+timing shows the same hold miss. The partition is signed off. Every open
 item, with its figure and cause, is in signoff/pending, and the release
 notes list them.

@@ -447,3 +447,33 @@ router's total. Area is the placed standard-cell area with taps.
      - 66 when stopped
      - not judged
      - 2026-12-25-top-route-8b.rst
+   * - top-route-8f
+     - ``tsq_top``
+     - trial: top-route-8d's result through two more ECO rounds, clock nets split between their buffer and a copy (6), then repair alone; GDS; SIGNOFF OPEN with slack and electrical open (5 signal slew pins, worst 0.529 ns; no clock pin over); skew 1.089 ns, **missed**, since no balance followed the split
+     - -0.024
+     - -0.024
+     - +0.055
+     - 0
+     - 0
+     - 347,837 (sign-off's cell area)
+     - 2026-12-26-top-route-8f.rst
+   * - release-1
+     - both
+     - ``make signoff`` on a clean clone of 03c64d3 (one ECO round), uninterrupted, 3 h 59 min; ``make handoff``; partition SIGNOFF PASS; top SIGNOFF FAIL with slack (hold) and electrical (38 clock slew pins, worst 0.563 ns) open and the record check failed; skew 0.606 ns, met
+     - +0.043
+     - 0
+     - -0.027
+     - 0
+     - 0
+     - 340,186 (sign-off's cell area)
+     - 2026-12-26-release-1.rst
+   * - top-route-8h
+     - ``tsq_top``
+     - the two-round ECO stage of b1fb564 from top-route-8's route: first round 5 clock buffers copied, second round balance, 46 routed-slew buffers and repair; GDS; SIGNOFF FAIL with slack (hold) and electrical (25 signal slew pins, worst 0.912 ns) open and the record check failed; skew 0.659 ns, met; no clock slew miss
+     - +0.093
+     - 0
+     - -0.067
+     - 0
+     - 0
+     - 345,879 (sign-off's cell area)
+     - 2026-12-26-top-route-8f.rst

@@ -11,25 +11,31 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run top-route-8d (runs/2026-12-25-top-route-8b.rst),
-with the four partitions along the south edge and the eight SRAMs above them.
-The dense patch between the two SRAMs of the lowest row is the sequencer slot.
+The picture is the routed top of run release-1 (runs/2026-12-26-release-1.rst),
+the clean run of release 1.0 at commit 03c64d3, with the four partitions along
+the south edge and the eight SRAMs above them. The dense patch between the
+two SRAMs of the lowest row is the sequencer slot.
 
-**Status: not signed off.** The event partition signs off: run event-eco-1
-gives SIGNOFF PASS in every check of the sign-off command. The top does not
-yet. Run top-route-8d took it to GDS with the committed scripts, from the
-route stage of run top-route-8 (the detailed router converged without a cap,
-no marker after iteration 22) through the ECO stage as now committed: it
-routes again the 78 nets that the global router had taken far round, along
-the partitions' north edges, and balances the routed clock tree on nominal
-arrivals. Its router and every antenna round ended clean. The sign-off
-command finds its routing, antenna, DRC, LVS and clock classes clean, and
-judges it SIGNOFF FAIL on two open items: setup misses by 0.184 ns at ss on
-two endpoints of the configuration read path and hold by 7 ps at ff on two
-scan-data pins, and 42 pins exceed the 0.5 ns slew limit at ss, most of them
-inputs of the top's clock-tree buffers on the tree's long upper nets, which
-the ECO stage holds from repair. The clock figures meet their limits: skew
-0.523 ns against 0.7. Every open item is in signoff/pending.
+**Status: not signed off.** Run release-1 took a clean checkout of commit
+03c64d3 through `make signoff` in one uninterrupted run of 3 hours 59
+minutes, then `make handoff` and `signoff run --release` on each level. The
+event partition signs off: SIGNOFF PASS, with the release bars too. The top
+does not: SIGNOFF FAIL, with routing, antenna, DRC, LVS, clocks and IR clean
+and two items open, hold at ff (-0.027 ns on two endpoints; setup is met at
++0.043 ns) and 38 pins over the 0.5 ns slew limit at ss, inputs of the top's
+clock-tree buffers on long upper nets (worst 0.563 ns). Its record check
+failed too, since runs/signoff.csv held an earlier run's figures; it now
+holds this run's. The clock figures meet their limits: skew 0.606 ns
+against 0.7.
+
+The ECO stage was then rebuilt in two rounds (commit b1fb564): the first
+splits the slow clock nets between their buffer and a copy, the second
+balances the tree and repairs on the first's extracted parasitics. Judged on
+the working build from an earlier routed database (run top-route-8h,
+runs/2026-12-26-top-route-8f.rst), it met setup (+0.093 ns) and left no
+clock slew miss, but left hold at -0.067 ns at ff and 25 signal slew pins
+(worst 0.912 ns). No clean checkout has been taken through `make signoff`
+with it. Every open item is in signoff/pending.
 
 ## Targets
 
@@ -43,18 +49,18 @@ the ECO stage holds from repair. The clock figures meet their limits: skew
 | partition cells | about 14,000 (ceiling 28,000) | 13,668 at synthesis | event-eco-1 |
 | partition utilization | 54% at the start | 54.0% at floorplan | event-eco-1 |
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | event-eco-1 |
-| partition routing | clean | 0 router violations, DRC, LVS and antenna clean | event-eco-1 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack and electrical open (see the status above), 28 checks pass | top-route-8d |
-| top global route | no overflow | 0, 3.21 m of wire | top-route-8 (route stage of top-route-8d) |
-| top routing | clean | sign-off's routing, antenna, DRC and LVS clean; no router marker after iteration 22 of the uncapped route, after each antenna round and after the ECO stage's router (iteration 23) and its antenna rounds | top-route-8d |
-| setup and hold, flat, extracted | met | **setup -0.184 ns at ss and hold -0.007 ns at ff, missed** in `func` (hold -0.007 ns at ff in `shift` too); hold +0.262 ns at ss | top-route-8d, flat timing |
-| tap spread at ss | at most 150 ps | 38.2 ps | top-route-8d, clock figures |
-| insertion delay | at most 6.0 ns | 5.520 ns, at a top register | top-route-8d, clock figures |
-| skew | at most 0.7 ns | 0.523 ns (0.857 ns as routed, before the ECO stage's clock balance), from a top register at 4.997 ns to a top register at 5.520 ns; top registers 4.997 to 5.520 ns, SRAM pins 5.009 to 5.518 ns, partition registers 5.233 to 5.506 ns (an estimate, typical SRAM view) | top-route-8d, clock figures |
-| hold buffers | under 8% of cell area | 0.71% of the design (0.90% of the top) | top-route-8d, hold-buffer share |
-| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.61% (11.0 mV) at 146.2 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | top-route-8d, signoff ir |
-| scan chains | every flip-flop, flushed | all 12 chains pass in the final netlists, the partitions' chains through the `test_mode` gate | top-route-8d, scan shift simulation |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, with the release bars too (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | release-1 |
+| partition routing | clean | 0 router violations, DRC, LVS and antenna clean | release-1 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack and electrical open (see the status above), 27 checks pass | release-1 (commit 03c64d3) |
+| top global route | no overflow | 0, 3.15 m of wire | release-1 |
+| top routing | clean | sign-off's routing, antenna, DRC and LVS clean; the uncapped detailed router went from 30,410 markers to none at iteration 16 and stayed clean through each antenna round and the ECO stage's router | release-1 |
+| setup and hold, flat, extracted | met | setup +0.043 ns at ss; **hold -0.027 ns at ff, missed** in `func` and `shift`; hold +0.150 ns at ss | release-1, flat timing |
+| tap spread at ss | at most 150 ps | 53.9 ps | release-1, clock figures |
+| insertion delay | at most 6.0 ns | 5.402 ns, at a top register | release-1, clock figures |
+| skew | at most 0.7 ns | 0.606 ns, from a top register at 4.796 ns to a top register at 5.402 ns; top registers 4.796 to 5.402 ns, SRAM pins 4.860 to 5.200 ns, partition registers 5.010 to 5.299 ns (an estimate, typical SRAM view) | release-1, clock figures |
+| hold buffers | under 8% of cell area | 0.64% of the design (0.71% of the top) | release-1, hold-buffer share |
+| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.49% (8.85 mV) at 144.3 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | release-1, signoff ir |
+| scan chains | every flip-flop, flushed | all 12 chains of the top and the partition's chains pass in the final netlists, the partitions' chains through the `test_mode` gate | release-1, scan shift simulation |
 
 ## Layout of the repository
 
@@ -87,14 +93,11 @@ under `$PDK_ROOT`.
 | `make handoff` | the hand-off folder `build/handoff` with the top's views, the partition's views and budgets, the flat timing and clock reports, and a manifest of every file; `make handoff-selftest` runs the manifest on broken folders |
 | `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check and the self-tests of those checks |
 
-The test command is `make ci`, which `.ci/run` calls. Run top-route-3 took
-a clean checkout through `make signoff` in about four hours, resumed twice
-while the top's scripts changed, and gave SIGNOFF PASS for the partition and
-SIGNOFF FAIL for the top (runs/2026-12-24-top-route-3.rst). The top's stages
-run on 10 threads (`make final-top THREADS=10`). Run top-route-8 took the top
-from its tree database to GDS with the route stage in 111 minutes; run
-top-route-8d took that routed database through the ECO stage as now
-committed in 70 minutes, and the finish stage and its reports in a few more;
-the top's part of the sign-off took about 14 minutes. No clean checkout has
-been taken through `make signoff` since top-route-3, and the release run has
-not been made.
+The test command is `make ci`, which `.ci/run` calls. Run release-1 took
+a clean checkout of commit 03c64d3 through `make signoff` in one
+uninterrupted run of 3 hours 59 minutes (runs/2026-12-26-release-1.rst), on
+4 threads for the partition and 10 for the top, as the settings pin them;
+its top route took 72 minutes and its one-round ECO stage 79, beside other
+runs. The two-round ECO stage committed after it took 16 and 72 minutes in
+run top-route-8h, also beside other runs. The top's part of the sign-off
+takes about 15 minutes.
