@@ -248,6 +248,14 @@ routed-slew buffers, no balance, no copies) was started by hand with the
 switches that a third Makefile round would give it. It buffered 11 signal
 nets for routed slew (``net24462`` at 0.912 ns and ``net24927`` at
 0.848 ns among them), added 68 cells (23 hold buffers) and resized 96, and
-its detailed router started from 12,479 markers on 3,680 nets routed again
-(12,154 after iteration 4). STATE AT LANDING TO BE FILLED. It is not part
-of the committed flow.
+its detailed router started from 12,479 markers on 3,680 nets routed again.
+It fell by about 3% an iteration, at 3 to 4 minutes each beside the other
+runs: 12,154 after iteration 4, 10,280 after iteration 9, 9,361 after
+iteration 13, 34 minutes in. It was stopped there, since it would not have
+converged before the end of the session. Of the 9,361 markers, 8,009 were
+shorts and 1,328 metal spacing, half of them on met1, and most lay in the
+middle of band A (x = 1,000 to 1,600 um, y = 400 to 1,000 um), the crowded
+region where the route stage's markers and the detours also lie. Round 2
+of run top-route-8h had started from 33,756 markers and converged; why this
+round's router made so little headway was not read. It is not part of the
+committed flow.
