@@ -477,3 +477,13 @@ router's total. Area is the placed standard-cell area with taps.
      - 0
      - 345,879 (sign-off's cell area)
      - 2026-12-26-top-route-8f.rst
+   * - top-route-8i
+     - ``tsq_top``
+     - trial: a third ECO round (repair with routed-slew buffers, no balance) on top-route-8h's result, run by hand; stopped in its router at 9,361 markers after iteration 13 (from 12,479), not converging within the session; not judged
+     - +0.093 (as read at its start)
+     - not recorded
+     - -0.067 (as read at its start, ff)
+     - 0
+     - 9,361 when stopped
+     - not judged
+     - 2026-12-26-top-route-8f.rst
