@@ -65,9 +65,9 @@ What was run
      - PASS
    * - ``make handoff``
      - 43 files, manifest of run release-1 at commit 03c64d3, the flat timing
-       reports at ff listed as FAIL. The views of this folder were not read
-       back; those of run top-route-8d's folder were, by the same scripts'
-       hand-off (run record of the second hand-off read-back).
+       reports at ff listed as FAIL. Its views were read back in OpenROAD,
+       OpenSTA and KLayout as those of run top-route-8d had been (release
+       run record, section Read-back of the hand-off folder).
 
 ``make signoff`` took 3 hours 59 minutes, with the partition's stages on 4
 threads and the top's on 10, beside other runs.
@@ -152,12 +152,10 @@ Not checked
 * The layout reaches up to 0.24 um past the block's outline: the rails and
   cells of the first and last rows and the met4 straps at the south and north
   edges, the rows' nwell at the west and east edges (read from the GDS of
-  top-route-8d, run record of the second hand-off read-back; release-1's GDS was not read). No check of
+  top-route-8d and of release-1, run records of the second hand-off read-back and of release-1). No check of
   the block against a chip's shapes beside it was made, and the integration
   notes ask the chip to keep its spacing from them.
 
-* The views of run release-1's hand-off folder were not read back, and its
-  GDS was not opened; the read-back was of run top-route-8d's folder.
 * The SRAM has a typical Liberty view only, so every figure through an SRAM
   (the arrivals at its clock pins, read window, power and IR drop) is an
   estimate, and no SRAM path was timed at ss or ff with the SRAM's own corner

@@ -97,9 +97,40 @@ Figures of the top: 18,531 cells at synthesis, 34,057 placed, cell area
 340,186 um2 (71.3% of the free area), 2.595 m of wire, 267,136 vias,
 144.3 mW, static IR drop 0.49% (8.85 mV).
 
+Read-back of the hand-off folder
+--------------------------------
+
+The folder was then read back with the scripts of the runs that read
+top-route-8d's folder (runs/2026-12-25-handoff-readback-2.rst), each view in
+a session of its own, against reference sessions on release-1's routed
+databases. Every step ran to its end:
+
+- the manifest's 43 sha256 sums matched the files;
+- the top's LEF: one BLOCK macro of 2,449.5 by 2,040 um with 449 pins (447
+  signal, one power, one ground), antenna gate or diffusion areas on the
+  signal pins as listed in the folder; the partition's LEF read as well, and
+  each got a wrapper;
+- the GDS in KLayout: 343 cells, one top cell ``tsq_top``, 185,514 standard
+  cell instances; its box runs from (-0.190, -0.240) to (2,449.690,
+  2,040.240) um, so the layout again reaches up to 0.24 um past the outline,
+  on the rows' cells and rails and the met4 straps' vias, as in top-route-8d;
+- the pins in the DEF: west and east edges in the order and steps of the
+  pin plan; the four taps each behind seven ``clkbuf_16`` padding stages
+  from the H-tree's west or east buffer;
+- the hand-off netlist with its SPEF and SDC in plain OpenSTA: no SPEF
+  warning, 749 drivers without parasitics, none of them with a load (753 in
+  top-route-8d), and port slacks within 4 ps of the block's own session at
+  ss and within 1 ps at ff;
+- the timing models under the wrapper, timed against the budgets from the
+  block's mean arrival (``smp_clk`` 4.936 ns and ``hclk`` 0.981 ns at ss):
+  every port group met at ss, tt and ff. The models read more slack than
+  the block on some inputs, as in top-route-8d: ``arm_in`` setup 1.234 ns
+  against 0.576 ns, and ``ahb_in`` setup 7.613 ns at ``hsize[2]`` against
+  the block's 1.133 ns at the ``hresetn`` synchronizer's first stage, a path
+  that the models do not carry as a setup arc. This was not traced further.
+
 What was not checked
 --------------------
 
-The views of this hand-off folder were not read back in OpenROAD or
-KLayout; the last read-back was of run top-route-8d's folder
-(runs/2026-12-25-handoff-readback-2.rst). The GDS was not opened.
+The GDS was read for its cells, box and layers, not run through DRC or LVS
+outside the sign-off command. No chip-level session placed the block.
