@@ -13,9 +13,11 @@ Release 1.0 is handed off from run release-1, a clean ``make signoff`` of
 commit 03c64d3 (runs/2026-12-26-release-1.rst). The sign-off command judges
 its top SIGNOFF FAIL with slack (hold -0.027 ns at ff) and electrical (38
 clock-tree pins over the slew limit at ss) open. The clock figures and the
-mean clock arrivals below are from run release-1. Every other figure on this
-page comes from run top-route-8d, whose hand-off views were read back, and
-was not read again on release-1's database; each such table names its run. Figures marked
+mean clock arrivals and the port budgets' slacks below are from run
+release-1, whose hand-off views were read back (release run record). The
+pin positions, the drop table, the scan chains and the boundary slacks come
+from run top-route-8d and were not read again on release-1's database; each
+such table names its run. Figures marked
 *estimate* rest on the SRAM's typical-only Liberty view or on an abstract of
 the partition.
 
@@ -297,54 +299,55 @@ below are the ones to sign against.
      - clock
      - input delay (max, min)
      - output delay (max, min)
-     - block slack at ss, setup and hold (top-route-8d)
+     - block slack at ss, setup and hold (release-1)
    * - ``smp_d0``, ``smp_d1``
      - ``smp_clk``
      - 4.9 ns, 0 ns
      -
-     - +3.163 ns, +1.727 ns, *estimate* (ends at the partition's abstract)
+     - +3.172 ns, +1.758 ns, *estimate* (ends at the partition's abstract)
    * - ``drn_ready``
      - ``smp_clk``
      - 6.1 ns, 0 ns
      -
-     - +0.940 ns, +0.487 ns
+     - +0.926 ns, +0.600 ns
    * - ``drn_data``, ``drn_valid``
      - ``smp_clk``
      -
      - 6.1 ns, 0 ns
-     - +3.672 ns, +0.960 ns
+     - +3.556 ns, +0.894 ns
    * - ``arm_in``
      - ``smp_clk``
      - 6.7 ns, 0 ns
      -
-     - +0.628 ns, +0.691 ns
+     - +0.573 ns, +0.748 ns
    * - ``trig_out``
      - ``smp_clk``
      -
      - 6.7 ns, 0 ns
-     - +2.708 ns, +1.688 ns
+     - +2.569 ns, +1.621 ns
    * - AHB-Lite inputs, ``hresetn``
      - ``hclk``
      - 9.0 ns, 0 ns
      -
-     - +1.115 ns, +0.370 ns
+     - +1.133 ns, +0.392 ns
    * - AHB-Lite outputs
      - ``hclk``
      -
      - 9.0 ns, 0 ns
-     - +8.616 ns, +1.026 ns
+     - +8.658 ns, +1.011 ns
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 6.1 ns, 0 ns
      - 6.1 ns, 0 ns
-     - +1.196 ns, +0.645 ns
+     - +1.487 ns, +0.674 ns
 
 The worst setup slack of the AHB-Lite inputs is ``hresetn`` into the sample
 domain's synchronizer, which is timed by the crossing bound of 12.2 ns. At ff
-the smallest hold slack at a port is +0.071 ns, from the AHB-Lite write data
-into the slave's data register, and the next is +0.077 ns on ``drn_ready``.
-The block's own timing misses, setup at ss and hold at ff (see State of the
-hand-off), lie on paths inside the top and reach no port.
+the smallest hold slack at a port is +0.077 ns, from the AHB-Lite address
+into the slave's address register, and the next is +0.125 ns on
+``drn_ready`` (release-1).
+The block's own timing miss, hold at ff (see State of the hand-off), lies on
+a path inside the top and reaches no port.
 
 Inputs are driven like a ``sky130_fd_sc_hd__buf_2`` and outputs see 10 fF,
 ``trig_out`` 20 fF because it goes to a pad. So the chip has the budget itself outside the block. A
