@@ -226,7 +226,7 @@ pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
-eco-top: $(TOP)/5_3_eco_final.odb
+eco-top: $(TOP)/5_4_eco_hold.odb
 final-top: $(TOP)/6_final.odb
 top: final-top
 
@@ -279,7 +279,7 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/route.tcl)
 	@cat $(TOP)/reports/route_summary.txt
 
-# ECO on the routed database, in two rounds, each routed in place around the clock nets that it leaves
+# ECO on the routed database, in three rounds, each routed in place around the clock nets that it leaves
 # alone, then extracted and timed at both corners. The second reads every net that the first did not change
 # on the first's extracted parasitics.
 ECO_ROUND_SCRIPTS := flow/tsq_top/detours.py flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl flow/tsq_top/clock_clone.tcl \
@@ -317,10 +317,19 @@ $(TOP)/stamps/eco_final: FORCE $(TOP)/5_2_eco.odb
 $(TOP)/5_3_eco_final.odb: $(TOP)/stamps/eco_final
 	$(call eco_round,eco_final,5_2_eco,5_3_eco_final,ECO_CLOCK_CLONES=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1)
 
+# Third round: hold repair alone, on the second round's extracted result, whose clock balance moved
+# leaves that its repair could read only on estimates, and buffers for the slew misses of the nets that
+# the second round routed again; no balance, no sizing, no setup repair, so that few nets are routed again
+$(TOP)/stamps/eco_hold: FORCE $(TOP)/5_3_eco_final.odb
+	$(call stamp,$(TOP)/5_3_eco_final.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
+
+$(TOP)/5_4_eco_hold.odb: $(TOP)/stamps/eco_hold
+	$(call eco_round,eco_hold,5_3_eco_final,5_4_eco_hold,ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=hold ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1)
+
 # Fill, checks, database, DEF, netlist and GDS with the partitions' and SRAMs' layouts merged in, then
 # parasitics at every corner, timing in both modes and the picture
-$(TOP)/stamps/finish: FORCE $(TOP)/5_3_eco_final.odb $(EVENT)/6_final.gds
-	$(call stamp,$(TOP)/5_3_eco_final.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
+$(TOP)/stamps/finish: FORCE $(TOP)/5_4_eco_hold.odb $(EVENT)/6_final.gds
+	$(call stamp,$(TOP)/5_4_eco_hold.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
 	$(call run,finish,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/finish.tcl)

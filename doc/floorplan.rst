@@ -428,7 +428,10 @@ tree's slow clock nets, and its second round balances the routed tree once
 more on the first round's extracted parasitics
 (``flow/tsq_top/clock_balance.tcl``, described in the specification). After
 the first round of run top-route-8h, 25 nets were still over the measure
-(30,709 um, 2 of them clock nets), and the second round routes them again.
+(30,709 um, 2 of them clock nets), and the second round routes the signal
+nets among them again and keeps the clock nets, which its balance reads on
+their routed wires; the third round routes again the signal nets that are
+still over the measure after the second.
 The crowding of that strip itself is not mended.
 
 The two sides of the split are then compared at ss: the tap plus the

@@ -15,11 +15,11 @@ its top SIGNOFF FAIL with slack (hold -0.027 ns at ff) and electrical (38
 clock-tree pins over the slew limit at ss) open. The clock figures and the
 mean clock arrivals and the port budgets' slacks below are from run
 release-1, whose hand-off views were read back (release run record). The
-pin positions, the drop table, the scan chains and the boundary slacks come
-from run top-route-8d and were not read again on release-1's database; each
-such table names its run. Figures marked
-*estimate* rest on the SRAM's typical-only Liberty view or on an abstract of
-the partition.
+pin positions, the drop analysis, the scan chains and the boundary slacks
+were read again from release-1's hand-off DEF, sign-off reports, final
+netlists and flat timing. A few remarks that were only checked on the
+earlier run top-route-8d still name that run. Figures marked *estimate* rest
+on the SRAM's typical-only Liberty view or on an abstract of the partition.
 
 Hand-off views
 --------------
@@ -96,7 +96,7 @@ The die is 2,449.5 um by 2,040.0 um (5,325 sites by 750 rows), with the core
 equal to the die and no power ring. The pins are 1 um long and lie on the
 kit's routing tracks, on met2 at the north and south edges and on met3 at the
 west and east edges. Positions are the pin centres in um from the lower left
-corner of the block, read from the final DEF of top-route-8d.
+corner of the block, read from the hand-off DEF of release-1.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ block's met4 straps run north to south outside the partitions and the SRAMs,
 and those that reach the south and north edges end 0.24 um past them, as
 read from the GDS.
 
-The sign-off drop analysis of top-route-8d fed each rail at the ends of its
+The sign-off drop analysis of release-1 fed each rail at the ends of its
 straps, 1 um inside the end, as listed in signoff/tsq_top.power.toml (written
 by ``scripts/power_sources.tcl`` from the power grid).
 
@@ -185,19 +185,19 @@ by ``scripts/power_sources.tcl`` from the power grid).
      - met5 ends, west and east
      - met4 ends, north and south
      - current
-     - drop (top-route-8d)
+     - drop (release-1)
    * - ``VPWR``
      - 148
      - 176
-     - 81.2 mA (146.2 mW at 1.8 V), *estimate*
-     - 0.61% (11.0 mV), *estimate*
+     - 80.2 mA (144.3 mW at 1.8 V), *estimate*
+     - 0.45% (8.1 mV), *estimate*
    * - ``VGND``
      - 150
      - 170
-     - 81.2 mA, *estimate*
-     - 0.53% (9.6 mV), *estimate*
+     - 80.2 mA, *estimate*
+     - 0.49% (8.9 mV), *estimate*
 
-The power of 146.2 mW takes each SRAM at its Liberty power plus 5 mW and
+The power of 144.3 mW takes each SRAM at its Liberty power plus 5 mW and
 each partition at the 8.256 mW of its own run, so the current and the drop
 are estimates. Of the specification's 3% static drop, the block's own grid
 takes 2% and each partition 1%, and the chip's grid up to the strap ends is
@@ -376,7 +376,7 @@ held at 0, and ``scan_out[11:8]`` follow the last flip-flops of the top's
 chains. ``test_mode`` also opens every clock gate and bypasses both reset
 synchronizers, so the chip's test controller owns the resets while it is 1.
 
-.. list-table:: Scan chains, final netlists of top-route-8d
+.. list-table:: Scan chains, final netlists of release-1
    :header-rows: 1
 
    * - chain
@@ -425,8 +425,8 @@ A path from one chip's ``trig_out`` to another's ``arm_in`` runs through two
 pads and the board in one cycle. With both chips' clocks aligned at their mean
 register arrival, the budgets leave 12.2 - 6.7 = 5.5 ns after the edge for
 ``trig_out`` to reach its pin and take 6.7 ns after the edge at the receiving
-pin, so 1.2 ns remain for the pads and the board. Run top-route-8d gives
-``trig_out`` 2.708 ns and ``arm_in`` 0.628 ns of setup slack at ss beyond
+pin, so 1.2 ns remain for the pads and the board. Run release-1 gives
+``trig_out`` 2.569 ns and ``arm_in`` 0.573 ns of setup slack at ss beyond
 these budgets. The four chips' ``smp_clk`` must be aligned for that, and
 ``arm_in[0]`` must reach all four chips in the same cycle.
 
@@ -456,7 +456,7 @@ Flat timing of both levels with extracted parasitics shows the slack of
 every path across each partition's boundary. All four placements meet their
 budgets in both modes.
 
-.. list-table:: Worst flat slack across the partition boundary (ns), ``func``, top-route-8d
+.. list-table:: Worst flat slack across the partition boundary (ns), ``func``, release-1
    :header-rows: 1
 
    * - placement
@@ -465,30 +465,30 @@ budgets in both modes.
      - output setup, ss
      - output hold, ff
    * - ``u_event0`` (R0)
-     - +1.928
-     - +0.488
-     - +3.535
-     - +0.210
+     - +1.979
+     - +0.375
+     - +2.511
+     - +0.212
    * - ``u_event1`` (R0)
-     - +1.522
-     - +0.417
-     - +2.283
-     - +0.177
+     - +1.854
+     - +0.444
+     - +2.983
+     - +0.186
    * - ``u_event2`` (MY)
-     - +1.470
-     - +0.523
-     - +4.845
-     - +0.113
+     - +1.840
+     - +0.517
+     - +3.554
+     - +0.164
    * - ``u_event3`` (MY)
-     - +0.884
-     - +0.525
-     - +5.074
-     - +0.208
+     - +1.182
+     - +0.537
+     - +5.616
+     - +0.205
 
-Hold at ss is at least +0.512 ns. In ``shift`` the setup slacks are above
-+24 ns and the hold slacks are those of ``func``. Over the whole design in
-``func``, setup at ss is -0.184 ns and hold at ff -0.007 ns, both missed on
-paths inside the top, and hold at ss is +0.262 ns.
+Hold at ss is at least +0.616 ns. In ``shift`` the setup slacks are above
++25 ns and the hold slacks are those of ``func``. Over the whole design in
+``func``, setup at ss is +0.043 ns and hold at ss +0.150 ns, and hold at ff
+is -0.027 ns, missed on a path inside the top.
 
 If the partition is rebuilt, its views and GDS change under the top, and the
 integrator must check these again on the new top:
@@ -496,10 +496,10 @@ integrator must check these again on the new top:
 * the partition's pin positions and its clock pin's local point, which the
   top's floorplan fixes, so the abstract must keep them exactly;
 * the partition's own mean clock latency, against which each tap was padded
-  (eight ``clkbuf_16`` ahead of each tap in top-route-8d, six from the tree
-  stage and two from the ECO stage's clock balance, for 1.890 ns inside the
-  partition at ss by its clock report), and so the tap spread, insertion
-  delay and skew;
+  (seven ``clkbuf_16`` padding stages ahead of each tap buffer in release-1,
+  five from the tree stage and two from the ECO stage's clock balance, for
+  1.890 ns inside the partition at ss by its clock report), and so the tap
+  spread, insertion delay and skew;
 * flat timing at ss and ff in both modes, with the boundary slacks of all
   four placements, and the hold-buffer share;
 * the top's own timing models, which hold the partition's timing, and the

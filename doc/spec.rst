@@ -438,7 +438,7 @@ and the clock figures of the routed design.
 The global router takes some of the tree's nets far round where band A is
 crowded, since clock nets may use met3 to met5 only, and the routed tree then
 spreads by about 1.0 ns (trial top-route-7e). The ECO stage therefore works
-on the tree once more, in two rounds. Each round routes its changes in place
+on the tree once more, in three rounds. Each round routes its changes in place
 around the clock nets that it leaves alone, and its result is extracted
 before the next step reads it.
 
@@ -460,7 +460,11 @@ The first round changes only what placement estimates cannot judge:
   placement estimates read the tree's long upper nets up to 0.6 ns early.
 
 The second round reads every net that the first did not change on the
-first's extracted parasitics:
+first's extracted parasitics. It keeps the clock nets that are still
+detoured on their routed wires: the router takes them round again, and
+read on an estimate in run top-route-8h, two leaves below one such net were
+read 0.46 ns early and given two stages each, which left them 0.47 ns late
+and the paths into them short of hold at ff.
 
 - It balances the tree: each leaf, read buffer and clock gate moves toward
   one common arrival by whole ``clkbuf_8`` stages of about 0.2 ns, padding
@@ -480,10 +484,20 @@ first's extracted parasitics:
   placement, and left three such pins over the limit after each round.
 - It repairs slew, setup (0.1 ns margin) and hold (0.05 ns margin).
 
+The third round reads the second's extracted result, on which every stage
+that the balance moved is routed. It repairs hold alone (0.05 ns margin),
+buffers the signal nets whose routed slew at ss is again over 0.475 ns, as
+the second round does, and routes the still detoured signal nets again; it
+neither sizes cells nor changes the clock tree, so that few nets are routed
+again. In run top-route-8h, whose ECO stage had no third round, a path that
+the second round's hold repair read at +0.059 ns at ff, on estimates of the
+new stages, ended at -0.067 ns, and a partition input net that it routed
+again went from 0.35 to 0.90 ns of slew at ss.
+
 All arrivals are compared at their nominal delay, midway between early and
 late as the clock figures take them: the balance divides the late arrivals
 that it reads by the SDC's late derate. Every net that a round changes is
-read on its placement estimate until it is routed. Both rounds place their
+read on its placement estimate until it is routed. All rounds place their
 antenna diodes themselves, one beside each pin that ``check_antennas``
 marks, because ``repair_antennas`` stopped with a segmentation fault on a
 database with the split clock nets.

@@ -22,8 +22,9 @@
 # taps: its units came out 0.25 ns earlier than predicted at every stage count, and the skew at 0.733 ns
 # against a predicted 0.473.
 #
-# Nets that the ECO stage routes again for their detours (detours.py) have lost their wires by now and
-# carry placement estimates, so the units below them are read where they will be once routed again.
+# Detoured clock nets (detours.py) keep their routed wires in a round that balances, and the units below
+# them are read on extracted parasitics: the router takes such nets round again, and read on an estimate
+# in run top-route-8h, two leaves below one of them were read 0.46 ns early and given two stages each.
 #
 # Inputs from the ECO stage: block, tap cells found here, the partition's clock report in event_view_dir.
 

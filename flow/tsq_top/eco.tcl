@@ -3,12 +3,16 @@ source flow/common/session.tcl
 source flow/tsq_top/settings.tcl
 
 # Rounds
-# The Makefile runs this script twice, with the switches below. The first round starts from the route
+# The Makefile runs this script three times, with the switches below. The first round starts from the route
 # stage's named database: it routes the detoured nets again and splits the slow clock nets (clock_clone.tcl),
 # with no balance and no repair. The second starts from the first's routed and extracted result, so that
 # the balance and the repair read every net that they do not change on extracted parasitics: in run
 # top-route-8d, whose single round balanced, repaired and routed again about 10,000 nets on placement
-# estimates, the routed config read path came out 0.30 ns worse than the repair had read it. Each round
+# estimates, the routed config read path came out 0.30 ns worse than the repair had read it. The third
+# starts from the second's extracted result and repairs hold alone, with buffers for the slew misses of
+# the nets that the second routed again: in run top-route-8h the second round's balance stages were read
+# on estimates by its hold repair (a path read +0.059 ns ended at -0.067 ns at ff), and a partition input
+# net that it routed again came out at 0.90 ns of slew at ss against 0.35 ns before. Each round
 # writes its reports under its own prefix, and the balance's padding stages under a pass number (the tree
 # stage's are pass 0 and 1).
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_1_named"}]
@@ -17,7 +21,13 @@ set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "ec
 set balance_pass [expr {[info exists ::env(ECO_BALANCE_PASS)] ? $::env(ECO_BALANCE_PASS) : 2}]
 set clock_clones [expr {[info exists ::env(ECO_CLOCK_CLONES)] && $::env(ECO_CLOCK_CLONES)}]
 set eco_balance [expr {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)}]
-set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+# ECO_REPAIR: 1 for the slew, setup and hold repair, hold for the hold repair alone, 0 for none
+set eco_repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {$eco_repair_mode ni {0 1 hold}} {
+  error "ECO_REPAIR is $eco_repair_mode, not 0, 1 or hold"
+}
+set eco_repair [expr {$eco_repair_mode eq "1"}]
+set eco_hold_repair [expr {$eco_repair_mode ne "0"}]
 set useful_skew [expr {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)}]
 set routed_slew [expr {[info exists ::env(ECO_ROUTED_SLEW)] && $::env(ECO_ROUTED_SLEW)}]
 
@@ -137,14 +147,26 @@ proc read_extracted_parasitics {names} {
 # (a trial on top-route-8's database left the signal nets that it probed on their old guides). So one pin of each
 # net is disconnected ahead of the start and connected again after it. Until it is routed, the net carries
 # a placement estimate, which the clock balance and the repair read.
+#
+# A round that balances or repairs keeps the detoured clock nets on their routed wires, which it reads on
+# extracted parasitics: the router takes them round again, and an estimate reads them short. In run
+# top-route-8h the second round routed clknet_4_11__leaf_clock_top_branch_regs again (553 um between its
+# pins, 1,351 um of wire after the first round), the balance read the two leaves below it 0.46 ns early on
+# its estimate and gave each two stages, the net came back as long, and those leaves ended 0.47 ns after
+# the common arrival, with the hold misses at ff on the paths into them.
 set detour_nets [dict create]
 set detour_pins {}
+set kept_clock_detours {}
 set channel [open $report_dir/${eco_prefix}_detours.txt r]
 foreach line [split [read $channel] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
   lassign [split $line " "] name kind
+  if {$kind eq "CLOCK" && ($eco_balance || $eco_hold_repair)} {
+    lappend kept_clock_detours $name
+    continue
+  }
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     error "detoured net $name not found with a wire"
@@ -174,7 +196,7 @@ global_route -start_incremental
 foreach {iterm net} $detour_pins {
   $iterm connect $net
 }
-puts "eco: [dict size $detour_nets] detoured nets to route again"
+puts "eco: [dict size $detour_nets] detoured nets to route again, [llength $kept_clock_detours] detoured clock nets kept as routed"
 
 # Clock nets over the slew limit, in the first round, read on the route stage's extracted parasitics; see
 # clock_clone.tcl. Signal nets over it on their routed wire, in the second round; see routed_slew.tcl. Like
@@ -392,7 +414,7 @@ if {$eco_repair} {
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
 }
 unset_dont_use $delay_cells
-if {$eco_repair} {
+if {$eco_hold_repair} {
   repair_timing -hold -hold_margin 0.05
 }
 unset_dont_use [get_lib_cells $clocked_families]
@@ -771,6 +793,7 @@ puts $channel "clock_wires_changed [llength $clock_rewired]"
 puts $channel "clock_diodes_removed $clock_diodes"
 puts $channel "htree_wires_restored $htree_restored"
 puts $channel "detoured_nets_rerouted [dict size $detour_nets]"
+puts $channel "detoured_clock_nets_kept [llength $kept_clock_detours]"
 puts $channel "routed_slew_nets_buffered [expr {[llength $slew_nets] / 2}]"
 puts $channel "useful_skew_stages [dict size $skew_cells]"
 puts $channel "clock_buffers_copied [dict size $clone_cells]"
