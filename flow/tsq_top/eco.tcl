@@ -583,6 +583,63 @@ puts "eco: [dict size $touched] nets routed again"
 # The router runs to its own end iteration and up to three antenna rounds follow, as in the route stage.
 set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set drc_report $report_dir/${eco_prefix}_drc.rpt
+proc drc_markers {} {
+  if {![file exists $::drc_report]} {
+    return {0 {}}
+  }
+  set channel [open $::drc_report r]
+  set text [read $channel]
+  close $channel
+  set markers [regexp -all -inline -line {^\s*violation type:.*$} $text]
+  set names [dict create]
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [list [llength $markers] [dict keys $names]]
+}
+
+# Markers that the router leaves
+# On release-1's routed database the first round's router stopped improving at 666 markers in the middle
+# of band A from its tenth iteration on, and ran on to its end iteration unchanged. Destroying the wires
+# of the signal nets in those markers (322 nets) and routing them again on their guides took a trial on
+# that database to none in 22 minutes. Up to three such passes follow a router that ends with markers, and
+# a round that still has markers stops the stage.
+proc route_markers_again {} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [drc_markers] count names
+    if {$count == 0} {
+      return
+    }
+    set nets {}
+    foreach name $names {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "marker names net $name, which is not in the design"
+      }
+      if {[$net getSigType] eq "SIGNAL" && [$net getWireType] ne "FIXED" && ![dict exists $::clock_nets [$net getName]]} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} {
+      break
+    }
+    puts "eco: $count markers left, pass $pass routes their [llength $nets] signal nets again"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_in_place
+  }
+  lassign [drc_markers] count names
+  if {$count} {
+    error "detailed route left $count markers after routing their nets again"
+  }
+}
+
 proc route_in_place {} {
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
@@ -607,6 +664,7 @@ proc route_in_place {} {
 }
 
 route_in_place
+route_markers_again
 
 # Antennas
 # Diodes that the repair puts on a clock net are taken out again before the route, so that the clock nets
@@ -721,6 +779,7 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $re
   }
   connect_supplies
   route_in_place
+  route_markers_again
 }
 set antenna_nets [check_antennas -report_file $report_dir/${eco_prefix}_antennas.txt]
 
