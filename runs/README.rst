@@ -487,3 +487,33 @@ router's total. Area is the placed standard-cell area with taps.
      - 9,361 when stopped
      - not judged
      - 2026-12-26-top-route-8f.rst
+   * - top-route-8j
+     - ``tsq_top``
+     - trial: rounds 2 and 3 of the three-round ECO stage of 2deb014 on top-route-8h's first-round result, detoured clock nets kept; round 2 converged (12,328 markers to none); round 3 cut off by the machine's replacement; not judged
+     - +0.129 (round 2, extracted)
+     - not recorded
+     - +0.054 (round 2, extracted, ff)
+     - 0
+     - 0 after round 2
+     - not judged
+     - 2026-12-26-top-route-8j.rst
+   * - release-1-eco3
+     - ``tsq_top``
+     - trial: release-1's route through the ECO stage of 2deb014; round 1's router stalled at 666 markers from iteration 10 to 64; stopped in round 2; a trial routing the 322 marker nets again took that database to no marker in 1,324 s
+     - -0.305 (round 1, after the clock buffer copies)
+     - not recorded
+     - not recorded
+     - 0
+     - 666 after round 1
+     - not judged
+     - 2026-12-26-top-route-8j.rst
+   * - release-1-eco3b
+     - ``tsq_top``
+     - trial: release-1's route through the ECO stage of 5b24daa with the marker passes; cut off by the machine's replacement during round 1, nothing read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not judged
+     - 2026-12-26-top-route-8j.rst
