@@ -315,7 +315,7 @@ $(TOP)/stamps/eco_final: FORCE $(TOP)/5_2_eco.odb
 	$(call stamp,$(TOP)/5_2_eco.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
 
 $(TOP)/5_3_eco_final.odb: $(TOP)/stamps/eco_final
-	$(call eco_round,eco_final,5_2_eco,5_3_eco_final,ECO_CLOCK_CLONES=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1)
+	$(call eco_round,eco_final,5_2_eco,5_3_eco_final,ECO_CLOCK_CLONES=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0)
 
 # Third round: hold repair alone, on the second round's extracted result, whose clock balance moved
 # leaves that its repair could read only on estimates, and buffers for the slew misses of the nets that
@@ -324,7 +324,7 @@ $(TOP)/stamps/eco_hold: FORCE $(TOP)/5_3_eco_final.odb
 	$(call stamp,$(TOP)/5_3_eco_final.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
 
 $(TOP)/5_4_eco_hold.odb: $(TOP)/stamps/eco_hold
-	$(call eco_round,eco_hold,5_3_eco_final,5_4_eco_hold,ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=hold ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1)
+	$(call eco_round,eco_hold,5_3_eco_final,5_4_eco_hold,ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=hold ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0)
 
 # Fill, checks, database, DEF, netlist and GDS with the partitions' and SRAMs' layouts merged in, then
 # parasitics at every corner, timing in both modes and the picture

@@ -502,6 +502,17 @@ antenna diodes themselves, one beside each pin that ``check_antennas``
 marks, because ``repair_antennas`` stopped with a segmentation fault on a
 database with the split clock nets.
 
+Each round routes again the nets of the cells that it adds, resizes or
+rewires. The first round also routes again every net of each cell within
+3 um of a new or resized cell, so that no neighbour's pin is left without an
+access point; the second and third do not, since in run release-2 those
+neighbours' nets made up most of the second round's 9,305 nets and kept its
+detailed router 124 minutes in the middle of band A, and without them trial
+top-route-9 converged in 76 minutes with no such pin. A pin that loses its
+access point still has its net routed again, and after each detailed route
+the signal nets of any marker left are routed again, up to three times,
+before a round stops on them.
+
 Test
 ----
 

@@ -517,3 +517,23 @@ router's total. Area is the placed standard-cell area with taps.
      - not read
      - not judged
      - 2026-12-26-top-route-8j.rst
+   * - release-2
+     - both
+     - ``make signoff`` on a clean clone of 5b24daa (three ECO rounds), stopped in the top's third ECO round so that the session's work could land; partition routed and ECO clean; top route and ECO rounds 1 and 2 clean (round 2's router 124 min); not judged
+     - +0.020 (round 2, extracted)
+     - 0
+     - +0.054 (round 2, extracted, ff)
+     - 0
+     - 0 after rounds 1 and 2
+     - not judged
+     - 2026-12-26-release-2.rst
+   * - top-route-9
+     - ``tsq_top``
+     - trial: release-2's second round without the neighbours' nets (2,971 nets routed again against 9,305); router converged at iteration 34 in 76 min against 124; stopped in its antenna rounds; not judged
+     - as release-2 before routing
+     - not read
+     - not read
+     - 0
+     - 0 after its router's first call
+     - not judged
+     - 2026-12-26-release-2.rst

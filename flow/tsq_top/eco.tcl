@@ -524,6 +524,15 @@ connect_supplies
 # A new or resized cell can take the access points of its neighbours' pins, and the detailed router then
 # stopped on a pin without one (DRT-1231) in the partition's ECO, so the neighbours' nets are routed again
 # as well. Clock nets never are. The search for neighbours runs over bins of 20 um.
+# ECO_NEIGHBOURS=0 routes only the nets of new, resized and rewired cells again. In run release-2 the
+# second round routed 9,305 nets again, most of them neighbours' nets in the crowded middle of band A, and
+# its detailed router took 124 minutes there on two to three busy threads; on the same input, trial
+# top-route-9 routed 2,971 nets again and converged in 76 minutes with no pin left without an access point.
+# A pin that loses its access point is still caught below (DRT-1231) and its net routed again.
+set eco_neighbours [expr {[info exists ::env(ECO_NEIGHBOURS)] ? $::env(ECO_NEIGHBOURS) : 1}]
+if {$eco_neighbours ni {0 1}} {
+  error "ECO_NEIGHBOURS is $eco_neighbours, not 0 or 1"
+}
 global_route -end_incremental -congestion_report_file $report_dir/${eco_prefix}_congestion.rpt -allow_congestion
 restore_htree
 
@@ -537,7 +546,7 @@ foreach inst [$block getInsts] {
 }
 set margin [expr {3 * $dbu}]
 set neighbours {}
-foreach inst $placed {
+foreach inst [expr {$eco_neighbours ? $placed : {}}] {
   set box [$inst getBBox]
   set x_low [expr {[$box xMin] - $margin}]
   set y_low [expr {[$box yMin] - $margin}]

@@ -1,0 +1,116 @@
+Run release-2: make signoff from a clean checkout at 5b24daa
+===========================================================
+
+Run release-2 is ``make signoff`` on a clean clone of commit 5b24daa, with
+an empty home directory and an empty build folder, in one uninterrupted
+run, started at 07:10 UTC. The partition's stages ran on 4 threads and the
+top's on 10, as the settings pin them. It ran alone on the machine until
+its top ECO stage's second round, and beside trial top-route-9 (below) from
+then on. The flow is that of commit 5b24daa: the ECO stage in three rounds,
+with detoured clock nets kept as routed in the second and third, and the
+marker passes after each detailed route.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - partition route, ECO
+     - 36 min, 11 min
+     - no marker, no antenna net; the ECO split one leaf and changed 9
+       cells
+   * - top synthesis to tree
+     - 11 min
+     - placement 5 min, tree 6 min
+   * - top route
+     - 80 min
+     - no overflow (3.21 m of global route); the detailed router went from
+       31,422 markers at iteration 0 to none at iteration 23, and each of
+       the three antenna rounds ended clean
+   * - top ECO, first round
+     - 15 min
+     - 65 detoured nets routed again; 4 clock buffers copied, 12 split clock
+       nets routed again; 6 diodes; 26 nets routed again; the router
+       reached no marker by itself, so no marker pass ran; no antenna net.
+       Setup -0.367 ns at ss and hold -0.053 ns at ff on the repair's
+       reading
+   * - top ECO, second round
+     - 146 min
+     - 24 detoured nets routed again, 2 detoured clock nets kept; 39 signal
+       nets buffered for routed slew; 2 useful-skew stages; the balance
+       added 80 stages and removed 92, predicted spread 0.424 ns; repair
+       added 227 cells (7 hold buffers), resized 355 and removed 92 buffers;
+       9,305 nets routed again. The router went from 12,451 markers after
+       its first iteration to none at its 36th (1,487 after the 10th, 93
+       after the 19th), then three antenna rounds (51 diodes) ended clean;
+       no marker pass ran. Extracted: setup +0.020 ns at ss, hold +0.054 ns
+       at ff and +0.363 ns at ss
+   * - top ECO, third round
+     - not finished
+     - 11 signal nets buffered for routed slew, no hold buffer, nothing
+       resized, 27 cells rewired; 979 nets routed again. The router went
+       from 1,610 markers after its first iteration to none at its 19th
+       (about 24 minutes); the first antenna round placed 7 diodes on 7
+       nets, and the run was stopped in the antenna rounds
+
+The run was stopped at 12:50 UTC, in its third ECO round, so that the
+session's work could land within its time. It reached no GDS, and neither
+the sign-off command nor any of the project's checks ran on it. Stopping it
+was a choice of time, not of its results: every stage that ended, ended
+clean.
+
+The second round's repair read setup +0.123 ns at ss and hold +0.050 ns
+at ff before routing, and its extracted result gave +0.020 ns and
++0.054 ns: setup and hold were met on the second round's routed and
+extracted database, which run top-route-8h (hold -0.067 ns) and run
+release-1 (hold -0.027 ns) had not reached. The third round's repair read
+setup +0.020 ns and hold +0.054 ns as well, and added no hold buffer.
+
+Where the time went
+-------------------
+
+The second round took 146 minutes, 124 of them in its detailed router's
+first call. The router's markers lay in the middle of band A: after its
+13th iteration, 440 markers (298 shorts, 141 metal spacing, one cut
+spacing), 337 of them in x = 1,200 to 1,400 um and y = 500 to 600 um and
+102 in x = 1,500 to 1,600 um, y = 600 to 700 um. Read at its 14th
+iteration, the router's process kept under two cores busy of the ten
+threads it had, and its longest iteration took 26 minutes.
+
+The round routes again every net of the new, resized and rewired cells and
+of each cell within 3 um of a new or resized cell (added against pins
+without an access point, DRT-1231, in the partition's ECO). In that crowded
+region the neighbours' nets were most of the 9,305 nets.
+
+Trial top-route-9: the second round without the neighbours' nets
+-----------------------------------------------------------------
+
+Trial top-route-9 ran the second round alone on run release-2's first-round
+result (a copy of its build folder), with the neighbours' nets left out
+(``ECO_NEIGHBOURS=0``, a switch added for the trial), on 10 threads beside
+run release-2. The repair made the same changes as in run release-2 (227
+cells added, 355 resized, 439 rewired, 92 buffers removed, the same slacks
+read); 2,971 nets were routed again instead of 9,305. The detailed router
+went from 9,391 markers after its first iteration (12,451 in run
+release-2) to none at its 34th, in 76 minutes against 124, with no pin
+without an access point. Its first antenna round placed 33 diodes on 28
+nets. It was stopped with run release-2, in its antenna rounds; its
+extracted timing was not read.
+
+From this the second and third rounds now route only the nets of the cells
+that they change (``ECO_NEIGHBOURS=0``); the first round keeps the
+neighbours' nets. The change is not yet part of a clean run.
+
+What went unchecked
+-------------------
+
+- No GDS, no sign-off verdict and no flat timing or clock figures of this
+  run; the clock figures were not read on any of its databases.
+- The third round's result and trial top-route-9's antenna rounds and
+  timing were not read, since both were stopped.
+- The stage times were measured with a second run beside this one for the
+  last 85 minutes of the second round and in the third round.

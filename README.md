@@ -28,14 +28,20 @@ failed too, since runs/signoff.csv held an earlier run's figures; it now
 holds this run's. The clock figures meet their limits: skew 0.606 ns
 against 0.7.
 
-The ECO stage was then rebuilt in two rounds (commit b1fb564): the first
-splits the slow clock nets between their buffer and a copy, the second
-balances the tree and repairs on the first's extracted parasitics. Judged on
-the working build from an earlier routed database (run top-route-8h,
-runs/2026-12-26-top-route-8f.rst), it met setup (+0.093 ns) and left no
-clock slew miss, but left hold at -0.067 ns at ff and 25 signal slew pins
-(worst 0.912 ns). No clean checkout has been taken through `make signoff`
-with it. Every open item is in signoff/pending.
+The ECO stage was then rebuilt in three rounds (commits b1fb564, 2deb014
+and 5b24daa): the first splits the slow clock nets between their buffer and
+a copy, the second balances the tree and repairs on the first's extracted
+parasitics with detoured clock nets kept as routed, and the third repairs
+hold alone; after each detailed route, the signal nets of markers left are
+routed again. Run release-2 took a clean checkout of commit 5b24daa through
+`make signoff` as far as the third round, where it was stopped so that the
+work could land (runs/2026-12-26-release-2.rst): every stage that ended
+was clean, and the second round's extracted result met setup (+0.020 ns at
+ss) and hold (+0.054 ns at ff), but no GDS was written and nothing was
+judged. The second round's router took 124 minutes; the second and third
+rounds now route again only the nets of the cells that they change, which
+took it to 76 minutes in trial top-route-9 and is not yet part of a clean
+run. Every open item is in signoff/pending.
 
 ## Targets
 
@@ -99,5 +105,9 @@ uninterrupted run of 3 hours 59 minutes (runs/2026-12-26-release-1.rst), on
 4 threads for the partition and 10 for the top, as the settings pin them;
 its top route took 72 minutes and its one-round ECO stage 79, beside other
 runs. The two-round ECO stage committed after it took 16 and 72 minutes in
-run top-route-8h, also beside other runs. The top's part of the sign-off
-takes about 15 minutes.
+run top-route-8h, also beside other runs. In run release-2, alone on the
+machine until its second ECO round, the top's route took 80 minutes and
+the three ECO rounds 15, 146 and over 30; with the partition's 47 minutes
+and the top's first stages, `make signoff` would take about six and a half
+hours, an estimate from the stages that ended. The
+top's part of the sign-off takes about 15 minutes.
