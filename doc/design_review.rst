@@ -362,4 +362,7 @@ before run top-route-5.
        in run top-route-8h no clock pin was left over the limit, but 25
        signal pins were, worst 0.912 ns on two nets that its second round
        routed again with its own diodes (runs/2026-12-26-top-route-8f.rst).
-       Sign-off's electrical class, open
+       The three-round ECO stage keeps detoured clock nets as routed and
+       buffers routed slew again in a third round; its clean run release-2
+       was stopped before GDS and its slew was not read
+       (runs/2026-12-26-release-2.rst). Sign-off's electrical class, open
