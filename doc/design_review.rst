@@ -363,6 +363,7 @@ before run top-route-5.
        signal pins were, worst 0.912 ns on two nets that its second round
        routed again with its own diodes (runs/2026-12-26-top-route-8f.rst).
        The three-round ECO stage keeps detoured clock nets as routed and
-       buffers routed slew again in a third round; its clean run release-2
-       was stopped before GDS and its slew was not read
-       (runs/2026-12-26-release-2.rst). Sign-off's electrical class, open
+       buffers routed slew again in a third round; in its clean run
+       release-2, 26 pins at ss, worst 1.424 ns on the output net of a
+       buffer that the third round added, whose own routed wire it never
+       reads (runs/2026-12-26-release-2.rst). Sign-off's electrical class, open

@@ -18,9 +18,10 @@ Commit b1fb564, after the release commit, rebuilt the top's ECO stage in two
 rounds, and commits 2deb014 and 5b24daa added a third round and the routing
 of leftover markers' nets. None of this is part of release 1.0. Its trial on
 the working build (run top-route-8h) is recorded beside the release run, and
-run release-2, a clean run of commit 5b24daa, was stopped in its third ECO
-round before any GDS (runs/2026-12-26-release-2.rst), so no later release
-exists.
+run release-2, a clean run of commit 5b24daa, reached GDS with setup and
+hold met and the top judged SIGNOFF FAIL on electrical alone (26 slew pins
+at ss), and was stopped before the project's own checks and the hand-off
+(runs/2026-12-26-release-2.rst), so no later release exists.
 
 Contents
 --------

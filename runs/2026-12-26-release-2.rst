@@ -3,7 +3,8 @@ Run release-2: make signoff from a clean checkout at 5b24daa
 
 Run release-2 is ``make signoff`` on a clean clone of commit 5b24daa, with
 an empty home directory and an empty build folder, in one uninterrupted
-run, started at 07:10 UTC. The partition's stages ran on 4 threads and the
+run, started at 07:10 UTC, and stopped in the project's checks after the
+sign-off command had judged both levels (below). The partition's stages ran on 4 threads and the
 top's on 10, as the settings pin them. It ran alone on the machine until
 its top ECO stage's second round, and beside trial top-route-9 (below) from
 then on. The flow is that of commit 5b24daa: the ECO stage in three rounds,
@@ -50,25 +51,61 @@ Stages
        no marker pass ran. Extracted: setup +0.020 ns at ss, hold +0.054 ns
        at ff and +0.363 ns at ss
    * - top ECO, third round
-     - not finished
-     - 11 signal nets buffered for routed slew, no hold buffer, nothing
-       resized, 27 cells rewired; 979 nets routed again. The router went
-       from 1,610 markers after its first iteration to none at its 19th
-       (about 24 minutes); the first antenna round placed 7 diodes on 7
-       nets, and the run was stopped in the antenna rounds
+     - 35 min
+     - 5 detoured nets routed again, 2 detoured clock nets kept; 11 signal
+       nets buffered for routed slew, no hold buffer, nothing resized, 27
+       cells rewired; 979 nets routed again. The router went from 1,610
+       markers after its first iteration to none at its 19th, and the
+       antenna rounds (8 diodes) ended clean. Extracted: setup +0.020 ns at
+       ss, hold +0.055 ns at ff
+   * - top finish, views
+     - 3 min
+     - GDS; final flat reports of the finish stage: setup +0.020 ns at ss,
+       hold +0.055 ns at ff and +0.363 ns at ss
 
-The run was stopped at 12:50 UTC, in its third ECO round, so that the
-session's work could land within its time. It reached no GDS, and neither
-the sign-off command nor any of the project's checks ran on it. Stopping it
-was a choice of time, not of its results: every stage that ended, ended
-clean.
+The top's stages ended at 12:53 UTC, 5 hours 43 minutes after the start.
+``make signoff`` then ran the sign-off command on ``tsq_event`` and on
+``tsq_top``, and was stopped at 13:16 UTC in its flat timing, the first of
+the project's checks, so that the work could land. Beside its partition
+run, ``signoff run signoff/tsq_top.toml --out build/signoff/top_parallel``
+ran on the same build to read the top's verdict early; it started before
+the partition's run had written its report, and so failed lvs (nothing
+showed the partition clean) and levels (no run had judged the partition's
+GDS), which ``make signoff``'s own run of the top then passed. Its other
+classes agreed with that run.
 
-The second round's repair read setup +0.123 ns at ss and hold +0.050 ns
-at ff before routing, and its extracted result gave +0.020 ns and
-+0.054 ns: setup and hold were met on the second round's routed and
-extracted database, which run top-route-8h (hold -0.067 ns) and run
-release-1 (hold -0.027 ns) had not reached. The third round's repair read
-setup +0.020 ns and hold +0.054 ns as well, and added no hold buffer.
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - sign-off command, ``tsq_event``, in ``make signoff``
+     - SIGNOFF PASS, 27 passed
+   * - sign-off command, ``tsq_top``, in ``make signoff``
+     - SIGNOFF FAIL, 27 passed. Open: electrical (26 slew pins at ss, 13 at
+       tt, 4 at ff, worst 1.424 ns at ss). Failed: slack, only because
+       signoff/pending still held a slack row under which nothing failed
+       (all 42 other slack items passed); record, since runs/signoff.csv
+       held run release-1's figures (cell area 350,810 um2 against 340,190,
+       power 147.6 mW against 144.33). Routing, antenna, DRC, LVS, clocks,
+       IR, gate simulation, equivalence and the rest passed
+   * - flat timing, clock figures, hold-buffer share, SRAM read window,
+       scan shift, floorplan check and the self-tests
+     - not run: ``make signoff`` was stopped before them
+
+Against run release-1, slack is closed: the sign-off command found no
+slack miss at any corner in either mode, and failed its slack class only
+because signoff/pending still listed the row, which is now removed. The
+electrical class is open with 26 pins over the slew limit at ss, worst
+1.424 ns at ``_19544_/A2`` and at the diode ``ANTENNA_707`` on
+``eco_hold_slew_10_net``: the output net of a ``buf_8`` that the third
+round added for routed slew. That round reads the routed slew of each net
+once, before it adds its buffers, and never reads the new buffers' own
+routed nets; this one came out slower than the net it mended. The other
+25 pins' nets were not read.
 
 Where the time went
 -------------------
@@ -108,9 +145,12 @@ neighbours' nets. The change is not yet part of a clean run.
 What went unchecked
 -------------------
 
-- No GDS, no sign-off verdict and no flat timing or clock figures of this
-  run; the clock figures were not read on any of its databases.
-- The third round's result and trial top-route-9's antenna rounds and
-  timing were not read, since both were stopped.
+- No flat timing, clock figures, hold-buffer share, SRAM read window, scan
+  shift or floorplan check on this run's databases, no hand-off folder, no
+  ``signoff run --release`` and no ``--record``: runs/signoff.csv still
+  holds run release-1's figures. The skew and tap spread were judged only
+  by the sign-off command's clocks class.
+- Trial top-route-9's antenna rounds and timing were not read, since it was
+  stopped.
 - The stage times were measured with a second run beside this one for the
   last 85 minutes of the second round and in the third round.

@@ -519,13 +519,13 @@ router's total. Area is the placed standard-cell area with taps.
      - 2026-12-26-top-route-8j.rst
    * - release-2
      - both
-     - ``make signoff`` on a clean clone of 5b24daa (three ECO rounds), stopped in the top's third ECO round so that the session's work could land; partition routed and ECO clean; top route and ECO rounds 1 and 2 clean (round 2's router 124 min); not judged
-     - +0.020 (round 2, extracted)
+     - ``make signoff`` on a clean clone of 5b24daa (three ECO rounds) to GDS, top stages in 5 h 43 min (round 2's router 124 min); partition SIGNOFF PASS; top SIGNOFF FAIL with electrical open (26 slew pins at ss, worst 1.424 ns on a third-round slew buffer's net), slack failed only on its stale pending row and record on release-1's figures; stopped in the flat timing
+     - +0.020
      - 0
-     - +0.054 (round 2, extracted, ff)
+     - +0.055
      - 0
-     - 0 after rounds 1 and 2
-     - not judged
+     - 0
+     - 350,810 (sign-off's cell area)
      - 2026-12-26-release-2.rst
    * - top-route-9
      - ``tsq_top``

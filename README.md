@@ -34,11 +34,17 @@ a copy, the second balances the tree and repairs on the first's extracted
 parasitics with detoured clock nets kept as routed, and the third repairs
 hold alone; after each detailed route, the signal nets of markers left are
 routed again. Run release-2 took a clean checkout of commit 5b24daa through
-`make signoff` as far as the third round, where it was stopped so that the
-work could land (runs/2026-12-26-release-2.rst): every stage that ended
-was clean, and the second round's extracted result met setup (+0.020 ns at
-ss) and hold (+0.054 ns at ff), but no GDS was written and nothing was
-judged. The second round's router took 124 minutes; the second and third
+`make signoff` to GDS and the sign-off command's verdicts, and was stopped
+before the project's own checks so that the
+work could land (runs/2026-12-26-release-2.rst). The partition signs off.
+The top is judged SIGNOFF FAIL with 27 checks passed and one item open:
+26 pins over the slew limit at ss (worst 1.424 ns, on the output net of a
+buffer that the third round added for routed slew). Setup and hold are met
+at every corner (setup +0.020 ns at ss, hold +0.055 ns at ff in the
+finish stage's reports); the slack class failed only on its stale pending
+row, now removed, and the record check on release-1's figures. Routing,
+antenna, DRC, LVS, clocks and IR passed. The project's own checks did not
+run on it. The second round's router took 124 minutes; the second and third
 rounds now route again only the nets of the cells that they change, which
 took it to 76 minutes in trial top-route-9 and is not yet part of a clean
 run. Every open item is in signoff/pending.
@@ -57,7 +63,7 @@ run. Every open item is in signoff/pending.
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, with the release bars too (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | release-1 |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | release-1 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack and electrical open (see the status above), 27 checks pass | release-1 (commit 03c64d3) |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: electrical open (26 slew pins at ss), slack met at every corner, 27 checks pass (see the status above); in release-1, slack and electrical open | release-2 (commit 5b24daa), stopped before the project's checks |
 | top global route | no overflow | 0, 3.15 m of wire | release-1 |
 | top routing | clean | sign-off's routing, antenna, DRC and LVS clean; the uncapped detailed router went from 30,410 markers to none at iteration 16 and stayed clean through each antenna round and the ECO stage's router | release-1 |
 | setup and hold, flat, extracted | met | setup +0.043 ns at ss; **hold -0.027 ns at ff, missed** in `func` and `shift`; hold +0.150 ns at ss | release-1, flat timing |
@@ -107,7 +113,7 @@ its top route took 72 minutes and its one-round ECO stage 79, beside other
 runs. The two-round ECO stage committed after it took 16 and 72 minutes in
 run top-route-8h, also beside other runs. In run release-2, alone on the
 machine until its second ECO round, the top's route took 80 minutes and
-the three ECO rounds 15, 146 and over 30; with the partition's 47 minutes
-and the top's first stages, `make signoff` would take about six and a half
-hours, an estimate from the stages that ended. The
+the three ECO rounds 15, 146 and 35 minutes; its top stages ended 5 hours
+43 minutes after the start, and with the sign-off command on both levels
+and the project's checks `make signoff` takes over six hours. The
 top's part of the sign-off takes about 15 minutes.
