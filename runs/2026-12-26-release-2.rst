@@ -135,7 +135,7 @@ read); 2,971 nets were routed again instead of 9,305. The detailed router
 went from 9,391 markers after its first iteration (12,451 in run
 release-2) to none at its 34th, in 76 minutes against 124, with no pin
 without an access point. Its first antenna round placed 33 diodes on 28
-nets. It was stopped with run release-2, in its antenna rounds; its
+nets. It was stopped at 12:53 UTC, in its antenna rounds, to free the machine for the sign-off runs; its
 extracted timing was not read.
 
 From this the second and third rounds now route only the nets of the cells
