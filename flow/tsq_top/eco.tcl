@@ -80,6 +80,17 @@ foreach inst [$block getInsts] {
 # the units below those nets by 0.33 ns. So every net is estimated from placement first, and then each
 # corner's extracted parasitics are read from a run-time copy of its SPEF without the nets that this stage
 # routes again. SPEF escapes the dots of a name.
+# A pin's location: its own shapes on a macro or partition, whose origin and centre can lie hundreds of um
+# away from the pin; the centre of its cell otherwise
+proc eco_pin_location {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc read_extracted_parasitics {names} {
   set skip [dict create]
   foreach name $names {
@@ -736,8 +747,16 @@ proc insert_own_diodes {pins} {
     set inst [find_by_escaped_name Inst $inst_name]
     set name "ANTENNA_${::eco_prefix}_[incr ::own_diode_index]"
     set diode [odb::dbInst_create $::block $master $name]
-    lassign [$inst getLocation] x y
-    $diode setLocation $x $y
+    # At the pin, not at its cell's origin: a partition's origin is its lower left corner, and in run
+    # release-2 the second round's diodes for the pins u_event2/cfg_addr[5] and [6] went there, 480 um
+    # below the pins, so that their nets' wires ran down and back and the nets missed the slew limit by
+    # up to 0.72 ns.
+    set iterm [$inst findITerm [string map {\\ {}} $mterm_name]]
+    if {$iterm eq "NULL"} {
+      error "antenna report names pin $inst_name/$mterm_name, which is not in the design"
+    }
+    lassign [eco_pin_location $iterm] x y
+    $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect $net
     dict set new $name $diode

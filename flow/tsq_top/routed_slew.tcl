@@ -9,12 +9,19 @@
 # carries 0.189 pF to a single SRAM data pin. On an estimate such a net has no miss left to repair.
 #
 # Here each signal net with a load pin over 95% of the limit at ss, read on the extracted parasitics,
-# gets one buf_8 that takes over all of its loads: beside the driver where the net has several loads, so
-# that the driver sees only the buffer's input, and halfway to the load where it has one, so that the
-# long wire is cut in two. Nets that the repair session holds, clock nets and nets without a driving cell
-# keep their pins. The repair that follows reads the changed nets on estimates, as it reads every net
-# that it changes itself.
+# gets one buf_8. Where the loads more than 150 um from the driver lie within 50 um of their own centre,
+# the buffer takes them over halfway between the driver and that centre, so that the long wire is cut in
+# two, and the nearer loads stay on the driver. Otherwise, and where every load is within 150 um, it takes
+# over every load beside the driver, so that the driver sees only the buffer's input. Nets that the repair session holds, clock nets
+# and nets without a driving cell keep their pins. The repair that follows reads the changed nets on
+# estimates, as it reads every net that it changes itself.
 #
+# In run release-2 the rule was one of counts: halfway where the net had one load, beside the driver
+# otherwise. The nets that the second round's buffer eco_final_slew_19 and the route stage's buffer
+# wire26318 drove each had one gate and its antenna diodes, 490 to 640 um from the driver; the third round
+# gave each a buffer beside its driver, which left the same wire on a buffer no stronger than the driver,
+# and the first of them missed the limit by 0.92 ns at the end of the stage.
+
 # Inputs from the ECO stage: block, report_dir, eco_prefix, the functional SDC in FUNC_SDC (through
 # clone_slew_limit in clock_clone.tcl). Output: slew_nets, the names of every net whose pins changed.
 
@@ -30,14 +37,11 @@ puts $slew_report "# signal nets buffered for slew at ss on their extracted para
 puts $slew_report "slew_limit_ns $slew_limit"
 puts $slew_report "threshold_ns $slew_threshold"
 
-# A pin's location: its own shapes on a macro or partition, whose centre can lie hundreds of um away
-proc slew_pin_location {iterm} {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return [iterm_location $iterm]
-}
+# The two distances come from the nets of run release-2 and were not tuned on any run: the loads that it
+# left over the limit lay 430 to 640 um from their drivers, each with its diodes within 10 um, and the five
+# loads of the inverter that drives _11851_, a net slow for its weak driver, lie within 55 um of it.
+set slew_far [expr {150 * [$block getDbUnitsPerMicron]}]
+set slew_radius [expr {50 * [$block getDbUnitsPerMicron]}]
 
 sta::worst_slack_cmd max
 set slew_candidates {}
@@ -80,14 +84,36 @@ foreach net [$block getNets] {
 foreach candidate $slew_candidates {
   lassign $candidate net driver loads worst
   set driver_name [[$driver getInst] getName]
-  lassign [slew_pin_location $driver] x0 y0
-  if {[llength $loads] == 1} {
-    lassign [slew_pin_location [lindex $loads 0]] x1 y1
-    set where [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  lassign [eco_pin_location $driver] x0 y0
+  set near {}
+  set far {}
+  foreach iterm $loads {
+    lassign [eco_pin_location $iterm] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $slew_far} {
+      lappend near $iterm
+    } else {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  set cluster 0
+  if {[llength $far]} {
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / double([llength $far])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double([llength $far])}]
+    set cluster 1
+    foreach item $far {
+      if {abs([lindex $item 1] - $cx) + abs([lindex $item 2] - $cy) > $slew_radius} {
+        set cluster 0
+      }
+    }
+  }
+  if {$cluster} {
+    set where [list [expr {round(($x0 + $cx) / 2)}] [expr {round(($y0 + $cy) / 2)}]]
     set placement halfway
+    set moved [lmap item $far {lindex $item 0}]
   } else {
     set where [list $x0 $y0]
     set placement beside
+    set moved $loads
   }
   # The buffer is made in the database, as the clock scripts make theirs: insert_buffer, a repair
   # command, left the parasitics that the stage reads next inconsistent (EST-0104).
@@ -102,7 +128,7 @@ foreach candidate $slew_candidates {
   $inst setPlacementStatus PLACED
   set new_net [odb::dbNet_create $block ${name}_net]
   $new_net setSigType SIGNAL
-  foreach iterm $loads {
+  foreach iterm $moved {
     $iterm disconnect
     $iterm connect $new_net
   }
@@ -112,8 +138,8 @@ foreach candidate $slew_candidates {
     odb::dbWire_destroy [$net getWire]
   }
   lappend slew_nets [$net getName] [$new_net getName]
-  puts $slew_report [format "buffered %s %.3f ns, %d loads, %s %s %s" [$net getName] $worst [llength $loads] \
-    [$inst getName] $placement $driver_name]
+  puts $slew_report [format "buffered %s %.3f ns, %d loads, %d moved, %s %s %s" [$net getName] $worst \
+    [llength $loads] [llength $moved] [$inst getName] $placement $driver_name]
 }
 puts $slew_report "buffers [llength $slew_candidates]"
 close $slew_report
