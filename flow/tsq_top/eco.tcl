@@ -165,7 +165,14 @@ proc read_extracted_parasitics {names} {
 # pins, 1,351 um of wire after the first round), the balance read the two leaves below it 0.46 ns early on
 # its estimate and gave each two stages, the net came back as long, and those leaves ended 0.47 ns after
 # the common arrival, with the hold misses at ff on the paths into them.
+#
+# A detoured signal net reads short on its estimate until it is routed again, and it comes back as long
+# where its pins lie on opposite sides of an SRAM: in run release-2 the nets _02623_ and net26980, which
+# cross bank1_col0 and bank0_col0, were detoured in all three rounds, came back at 1,124 and 1,151 um of
+# wire, and ended at 0.58 and 0.50 ns of slew at ss, unseen by the routed-slew step. So in a round with that
+# step each detoured signal net's slew is read here on its extracted parasitics, before its wire goes.
 set detour_nets [dict create]
+set detour_slews [dict create]
 set detour_pins {}
 set kept_clock_detours {}
 set channel [open $report_dir/${eco_prefix}_detours.txt r]
@@ -181,6 +188,16 @@ foreach line [split [read $channel] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     error "detoured net $name not found with a wire"
+  }
+  if {$routed_slew && $kind eq "SIGNAL"} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    dict set detour_slews $name $worst
   }
   odb::dbWire_destroy [$net getWire]
   set iterm [lindex [$net getITerms] end]

@@ -22,8 +22,9 @@
 # gave each a buffer beside its driver, which left the same wire on a buffer no stronger than the driver,
 # and the first of them missed the limit by 0.92 ns at the end of the stage.
 
-# Inputs from the ECO stage: block, report_dir, eco_prefix, the functional SDC in FUNC_SDC (through
-# clone_slew_limit in clock_clone.tcl). Output: slew_nets, the names of every net whose pins changed.
+# Inputs from the ECO stage: block, report_dir, eco_prefix, detour_slews (the worst load slew of each
+# detoured signal net, read before its wire went), the functional SDC in FUNC_SDC (through
+# clone_slew_limit in clock_clone.tcl), eco_pin_location. Output: slew_nets, the names of every net whose pins changed.
 
 set slew_master sky130_fd_sc_hd__buf_8
 set slew_limit [clone_slew_limit]
@@ -46,7 +47,8 @@ set slew_radius [expr {50 * [$block getDbUnitsPerMicron]}]
 sta::worst_slack_cmd max
 set slew_candidates {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+  set detoured [dict exists $detour_slews [$net getName]]
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || ([$net getWire] eq "NULL" && !$detoured)} {
     continue
   }
   set driver ""
@@ -61,9 +63,13 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
     continue
   }
-  set worst 0.0
-  foreach iterm $loads {
-    set worst [expr {max($worst, [clone_pin_slew $iterm])}]
+  if {$detoured} {
+    set worst [dict get $detour_slews [$net getName]]
+  } else {
+    set worst 0.0
+    foreach iterm $loads {
+      set worst [expr {max($worst, [clone_pin_slew $iterm])}]
+    }
   }
   if {$worst <= $slew_threshold} {
     continue
@@ -79,6 +85,86 @@ foreach net [$block getNets] {
     continue
   }
   lappend slew_candidates [list $net $driver $loads $worst]
+}
+
+# Halfway along the way that the router takes round an SRAM or partition. Where the straight halfway
+# point falls inside one, the way is the shortest of the paths of up to three legs that pass 5 um outside
+# its edges without entering it (more than 5 um deep), and the point is taken halfway along that path; a buffer legalized from
+# inside the block would land at its nearest edge, which can lie beside one end of the net.
+set slew_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend slew_blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A leg enters a block where it crosses the block's box shrunk by the margin, so that a pin on the block's
+# edge, whose shapes lie inside its box, can end a leg.
+proc slew_leg_enters {a b box margin} {
+  lassign $a xa ya
+  lassign $b xb yb
+  lassign $box x1 y1 x2 y2
+  return [expr {max($xa, $xb) > $x1 + $margin && min($xa, $xb) < $x2 - $margin
+    && max($ya, $yb) > $y1 + $margin && min($ya, $yb) < $y2 - $margin}]
+}
+
+proc slew_halfway {x0 y0 x1 y1} {
+  set mx [expr {round(($x0 + $x1) / 2.0)}]
+  set my [expr {round(($y0 + $y1) / 2.0)}]
+  set inside ""
+  foreach box $::slew_blocks {
+    lassign $box bx1 by1 bx2 by2
+    if {$mx > $bx1 && $mx < $bx2 && $my > $by1 && $my < $by2} {
+      set inside $box
+    }
+  }
+  if {$inside eq ""} {
+    return [list $mx $my straight]
+  }
+  lassign $inside bx1 by1 bx2 by2
+  set margin [expr {5 * [$::block getDbUnitsPerMicron]}]
+  set paths [list \
+    [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] \
+    [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]]
+  foreach x [list [expr {$bx1 - $margin}] [expr {$bx2 + $margin}]] {
+    lappend paths [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+  }
+  foreach y [list [expr {$by1 - $margin}] [expr {$by2 + $margin}]] {
+    lappend paths [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]]
+  }
+  set best ""
+  set best_length 0
+  foreach path $paths {
+    set length 0
+    set enters 0
+    for {set i 1} {$i < [llength $path]} {incr i} {
+      set a [lindex $path [expr {$i - 1}]]
+      set b [lindex $path $i]
+      set enters [expr {$enters || [slew_leg_enters $a $b $inside $margin]}]
+      set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    if {!$enters && ($best eq "" || $length < $best_length)} {
+      set best $path
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    error "no path round the block at [join $inside { }] from $x0 $y0 to $x1 $y1"
+  }
+  set left [expr {$best_length / 2.0}]
+  for {set i 1} {$i < [llength $best]} {incr i} {
+    lassign [lindex $best [expr {$i - 1}]] xa ya
+    lassign [lindex $best $i] xb yb
+    set leg [expr {abs($xa - $xb) + abs($ya - $yb)}]
+    if {$leg >= $left} {
+      set f [expr {$leg > 0 ? $left / $leg : 0.0}]
+      return [list [expr {round($xa + $f * ($xb - $xa))}] [expr {round($ya + $f * ($yb - $ya))}] round]
+    }
+    set left [expr {$left - $leg}]
+  }
+  lassign [lindex $best end] xb yb
+  return [list $xb $yb round]
 }
 
 foreach candidate $slew_candidates {
@@ -107,8 +193,9 @@ foreach candidate $slew_candidates {
     }
   }
   if {$cluster} {
-    set where [list [expr {round(($x0 + $cx) / 2)}] [expr {round(($y0 + $cy) / 2)}]]
-    set placement halfway
+    lassign [slew_halfway $x0 $y0 $cx $cy] hx hy way
+    set where [list $hx $hy]
+    set placement [expr {$way eq "straight" ? "halfway" : "halfway_round_block"}]
     set moved [lmap item $far {lindex $item 0}]
   } else {
     set where [list $x0 $y0]
