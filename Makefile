@@ -226,7 +226,7 @@ pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
-eco-top: $(TOP)/5_4_eco_hold.odb
+eco-top: $(TOP)/5_5_eco_last.odb
 final-top: $(TOP)/6_final.odb
 top: final-top
 
@@ -279,7 +279,7 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/route.tcl)
 	@cat $(TOP)/reports/route_summary.txt
 
-# ECO on the routed database, in three rounds, each routed in place around the clock nets that it leaves
+# ECO on the routed database, in four rounds, each routed in place around the clock nets that it leaves
 # alone, then extracted and timed at both corners. The second reads every net that the first did not change
 # on the first's extracted parasitics.
 ECO_ROUND_SCRIPTS := flow/tsq_top/detours.py flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl flow/tsq_top/clock_clone.tcl \
@@ -326,10 +326,20 @@ $(TOP)/stamps/eco_hold: FORCE $(TOP)/5_3_eco_final.odb
 $(TOP)/5_4_eco_hold.odb: $(TOP)/stamps/eco_hold
 	$(call eco_round,eco_hold,5_3_eco_final,5_4_eco_hold,ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=hold ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0)
 
+# Fourth round: the last slew misses and antenna pins, on the third round's extracted result. Buffers for
+# routed slew as before, but beside a driver that is itself too weak for its load, and a buffer halfway
+# to each gate pin that still breaks an antenna rule after the third round's diodes; no repair, no clock
+# change
+$(TOP)/stamps/eco_last: FORCE $(TOP)/5_4_eco_hold.odb
+	$(call stamp,$(TOP)/5_4_eco_hold.odb $(TOP)/reports/eco_hold_antennas.txt $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
+
+$(TOP)/5_5_eco_last.odb: $(TOP)/stamps/eco_last
+	$(call eco_round,eco_last,5_4_eco_hold,5_5_eco_last,ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0 ECO_SLEW_DRIVER=1 ECO_ANTENNA_SPLIT=$(TOP)/reports/eco_hold_antennas.txt)
+
 # Fill, checks, database, DEF, netlist and GDS with the partitions' and SRAMs' layouts merged in, then
 # parasitics at every corner, timing in both modes and the picture
-$(TOP)/stamps/finish: FORCE $(TOP)/5_4_eco_hold.odb $(EVENT)/6_final.gds
-	$(call stamp,$(TOP)/5_4_eco_hold.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
+$(TOP)/stamps/finish: FORCE $(TOP)/5_5_eco_last.odb $(EVENT)/6_final.gds
+	$(call stamp,$(TOP)/5_5_eco_last.odb $(EVENT)/6_final.gds flow/tsq_top/finish.tcl $(TOP_COMMON))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
 	$(call run,finish,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/finish.tcl)

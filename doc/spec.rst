@@ -479,9 +479,17 @@ and the paths into them short of hold at ff.
   ``u_config_ctrl.reg_address`` to ``u_config_ctrl.access_read_data``, has
   11.2 ns of logic at ss, and repair alone reached +0.027 ns on it.
 - A signal net with a load over 0.475 ns of slew at ss on its routed wire
-  gets one ``buf_8`` that takes its loads, beside the driver or, with one
-  load, halfway to it. Repair estimates every net that it changes from
-  placement, and left three such pins over the limit after each round.
+  gets one ``buf_8``. Where its loads more than 150 um from the driver lie
+  within 50 um of their centre, the buffer takes them halfway between the
+  driver and that centre, or halfway along the way round the SRAM or
+  partition that lies across it, and the nearer loads stay; otherwise it
+  takes every load beside the driver. A detoured signal net is read on its
+  extracted parasitics before its wire goes. Repair estimates every net
+  that it changes from placement, and left three such pins over the limit
+  after each round. In run release-2 the rule was one of counts (halfway
+  with one load, beside the driver with more), and no detoured net was
+  read: nets that run 430 to 640 um to one gate and its diodes, two of them
+  round an SRAM, kept their long wires and made 12 of its 26 slew misses.
 - It repairs slew, setup (0.1 ns margin) and hold (0.05 ns margin).
 
 The third round reads the second's extracted result, on which every stage
@@ -500,7 +508,11 @@ that it reads by the SDC's late derate. Every net that a round changes is
 read on its placement estimate until it is routed. All rounds place their
 antenna diodes themselves, one beside each pin that ``check_antennas``
 marks, because ``repair_antennas`` stopped with a segmentation fault on a
-database with the split clock nets.
+database with the split clock nets. A diode starts at its pin; on a
+partition pin it started at the partition's origin in run release-2, and
+the three diodes that its second round gave the pins
+``u_event2/cfg_addr[5]`` and ``[6]`` were legalized 480 um below them,
+which made the other 14 of its slew misses.
 
 Each round routes again the nets of the cells that it adds, resizes or
 rewires. The first round also routes again every net of each cell within

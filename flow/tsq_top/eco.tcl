@@ -173,6 +173,7 @@ proc read_extracted_parasitics {names} {
 # step each detoured signal net's slew is read here on its extracted parasitics, before its wire goes.
 set detour_nets [dict create]
 set detour_slews [dict create]
+set detour_driver_slews [dict create]
 set detour_pins {}
 set kept_clock_detours {}
 set channel [open $report_dir/${eco_prefix}_detours.txt r]
@@ -191,13 +192,18 @@ foreach line [split [read $channel] "\n"] {
   }
   if {$routed_slew && $kind eq "SIGNAL"} {
     set worst 0.0
+    set driver_slew 0.0
     foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {[$iterm isInputSignal]} {
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, $slew)}]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver_slew $slew
       }
     }
     dict set detour_slews $name $worst
+    dict set detour_driver_slews $name $driver_slew
   }
   odb::dbWire_destroy [$net getWire]
   set iterm [lindex [$net getITerms] end]
@@ -225,6 +231,40 @@ foreach {iterm net} $detour_pins {
   $iterm connect $net
 }
 puts "eco: [dict size $detour_nets] detoured nets to route again, [llength $kept_clock_detours] detoured clock nets kept as routed"
+
+# Pins marked violated in a check_antennas report, as {net instance pin}
+proc violated_antenna_pins {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set pins [dict create]
+  set net ""
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst mterm]} {
+      set pin [list $net $inst $mterm]
+    } elseif {[string match *(VIOLATED)* $line]} {
+      if {$pin eq ""} {
+        error "$path: a violation outside a pin: $line"
+      }
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc find_by_escaped_name {kind name} {
+  set found [$::block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$::block find$kind [string map {\\ {}} $name]]
+  }
+  if {$found eq "NULL"} {
+    error "antenna report names $kind $name, which is not in the design"
+  }
+  return $found
+}
 
 # Clock nets over the slew limit, in the first round, read on the route stage's extracted parasitics; see
 # clock_clone.tcl. Signal nets over it on their routed wire, in the second round; see routed_slew.tcl. Like
@@ -718,40 +758,6 @@ set own_diodes [expr {[info exists ::env(ECO_OWN_DIODES)] && $::env(ECO_OWN_DIOD
 set diodes 0
 set clock_diodes 0
 set own_diode_index 0
-
-# Pins marked violated in a check_antennas report, as {net instance pin}
-proc violated_antenna_pins {path} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  set pins [dict create]
-  set net ""
-  set pin ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst mterm]} {
-      set pin [list $net $inst $mterm]
-    } elseif {[string match *(VIOLATED)* $line]} {
-      if {$pin eq ""} {
-        error "$path: a violation outside a pin: $line"
-      }
-      dict set pins $pin 1
-    }
-  }
-  return [dict keys $pins]
-}
-
-proc find_by_escaped_name {kind name} {
-  set found [$::block find$kind $name]
-  if {$found eq "NULL"} {
-    set found [$::block find$kind [string map {\\ {}} $name]]
-  }
-  if {$found eq "NULL"} {
-    error "antenna report names $kind $name, which is not in the design"
-  }
-  return $found
-}
 
 proc insert_own_diodes {pins} {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]

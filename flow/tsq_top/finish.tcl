@@ -3,7 +3,7 @@ source flow/common/session.tcl
 source flow/tsq_top/settings.tcl
 
 start_top_session slow
-load_checkpoint 5_4_eco_hold
+load_checkpoint 5_5_eco_last
 set block [ord::get_db_block]
 
 # Decap and fill

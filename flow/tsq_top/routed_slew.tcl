@@ -22,8 +22,8 @@
 # gave each a buffer beside its driver, which left the same wire on a buffer no stronger than the driver,
 # and the first of them missed the limit by 0.92 ns at the end of the stage.
 
-# Inputs from the ECO stage: block, report_dir, eco_prefix, detour_slews (the worst load slew of each
-# detoured signal net, read before its wire went), the functional SDC in FUNC_SDC (through
+# Inputs from the ECO stage: block, report_dir, eco_prefix, detour_slews and detour_driver_slews (the
+# worst load slew and the driver's slew of each detoured signal net, read before its wire went), the functional SDC in FUNC_SDC (through
 # clone_slew_limit in clock_clone.tcl), eco_pin_location. Output: slew_nets, the names of every net whose pins changed.
 
 set slew_master sky130_fd_sc_hd__buf_8
@@ -84,13 +84,65 @@ foreach net [$block getNets] {
     puts $slew_report [format "kept %s %.3f clock network" [$net getName] $worst]
     continue
   }
-  lappend slew_candidates [list $net $driver $loads $worst]
+  if {$detoured} {
+    set driver_slew [dict get $detour_driver_slews [$net getName]]
+  } else {
+    set driver_slew [clone_pin_slew $driver]
+  }
+  lappend slew_candidates [list $net $driver $loads $worst $driver_slew slew]
 }
+
+# Antenna splits, in the last round (ECO_ANTENNA_SPLIT names the previous round's check_antennas report).
+# A gate pin that still breaks an antenna rule after the previous round's diodes gets a buf_8 beside it,
+# which takes that pin alone, so that the long wire ends on the buffer's input, whose gate area is 0.7425
+# um2 in the cell library against 0.159 for a scan flop's SCD, and the pin keeps only a short stub. In
+# run release-3 the scan net data0[31] ran 129 um on met1 into the SCD pin of
+# u_trigger.u_sequencer.data1[23]_reg (side-area ratio 592.86 against 400), and the six diodes that the
+# second and third rounds put beside that pin left the ratio as it was: the router joined them to the net
+# through met2. A trial of a buffer halfway from the driver, on that run's third-round result, left 547.78
+# on the pin, since the half next to the pin ran as far on met1.
+set split_pins {}
+if {[info exists ::env(ECO_ANTENNA_SPLIT)] && $::env(ECO_ANTENNA_SPLIT) ne ""} {
+  set split_pins [violated_antenna_pins $::env(ECO_ANTENNA_SPLIT)]
+}
+set candidate_nets [dict create]
+foreach candidate $slew_candidates {
+  dict set candidate_nets [[lindex $candidate 0] getName] 1
+}
+foreach item $split_pins {
+  lassign $item net_name inst_name mterm_name
+  set net [find_by_escaped_name Net $net_name]
+  set inst [find_by_escaped_name Inst $inst_name]
+  set iterm [$inst findITerm [string map {\\ {}} $mterm_name]]
+  if {$iterm eq "NULL"} {
+    error "antenna report names pin $inst_name/$mterm_name, which is not in the design"
+  }
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "" || [dict exists $candidate_nets [$net getName]] || [$net isDoNotTouch]} {
+    error "antenna split: net [$net getName] has no driving cell, is held, or is buffered for slew already"
+  }
+  dict set candidate_nets [$net getName] 1
+  lappend slew_candidates [list $net $driver [list $iterm] 0.0 0.0 antenna]
+}
+
+# Driver rule, in the last round (ECO_SLEW_DRIVER=1): where the worst load's slew is within 20% of the
+# driver's own output slew, the wire adds little and the driver is too weak for its load, so the buffer
+# goes beside the driver whatever the distances. In run release-3 the third round put buffer
+# eco_hold_slew_4 halfway along the 290 um from a buf_4 (place24040) to its one load in the crowded middle
+# of band A; both halves came back routed at 604 and 717 um, and the buf_4 itself read 0.66 ns at its
+# output. A buffer halfway along the remaining half would meet the same crowding.
+set slew_driver_rule [expr {[info exists ::env(ECO_SLEW_DRIVER)] && $::env(ECO_SLEW_DRIVER)}]
 
 # Halfway along the way that the router takes round an SRAM or partition. Where the straight halfway
 # point falls inside one, the way is the shortest of the paths of up to three legs that pass 5 um outside
-# its edges without entering it (more than 5 um deep), and the point is taken halfway along that path; a buffer legalized from
-# inside the block would land at its nearest edge, which can lie beside one end of the net.
+# its edges without entering it (more than 5 um deep), and the point is taken halfway along that path; a
+# buffer legalized from inside the block would land at its nearest edge, which can lie beside one end of
+# the net.
 set slew_blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -168,7 +220,7 @@ proc slew_halfway {x0 y0 x1 y1} {
 }
 
 foreach candidate $slew_candidates {
-  lassign $candidate net driver loads worst
+  lassign $candidate net driver loads worst driver_slew reason
   set driver_name [[$driver getInst] getName]
   lassign [eco_pin_location $driver] x0 y0
   set near {}
@@ -192,7 +244,14 @@ foreach candidate $slew_candidates {
       }
     }
   }
-  if {$cluster} {
+  if {$slew_driver_rule && $reason eq "slew" && $worst < 1.2 * $driver_slew} {
+    set cluster 0
+  }
+  if {$reason eq "antenna"} {
+    set where [eco_pin_location [lindex $loads 0]]
+    set placement beside_pin
+    set moved $loads
+  } elseif {$cluster} {
     lassign [slew_halfway $x0 $y0 $cx $cy] hx hy way
     set where [list $hx $hy]
     set placement [expr {$way eq "straight" ? "halfway" : "halfway_round_block"}]
@@ -225,8 +284,8 @@ foreach candidate $slew_candidates {
     odb::dbWire_destroy [$net getWire]
   }
   lappend slew_nets [$net getName] [$new_net getName]
-  puts $slew_report [format "buffered %s %.3f ns, %d loads, %d moved, %s %s %s" [$net getName] $worst \
-    [llength $loads] [llength $moved] [$inst getName] $placement $driver_name]
+  puts $slew_report [format "buffered %s for %s, %.3f ns, driver %.3f ns, %d loads, %d moved, %s %s %s" \
+    [$net getName] $reason $worst $driver_slew [llength $loads] [llength $moved] [$inst getName] $placement $driver_name]
 }
 puts $slew_report "buffers [llength $slew_candidates]"
 close $slew_report
