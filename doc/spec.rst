@@ -438,7 +438,7 @@ and the clock figures of the routed design.
 The global router takes some of the tree's nets far round where band A is
 crowded, since clock nets may use met3 to met5 only, and the routed tree then
 spreads by about 1.0 ns (trial top-route-7e). The ECO stage therefore works
-on the tree once more, in three rounds. Each round routes its changes in place
+on the tree once more, in four rounds. Each round routes its changes in place
 around the clock nets that it leaves alone, and its result is extracted
 before the next step reads it.
 
@@ -501,6 +501,22 @@ again. In run top-route-8h, whose ECO stage had no third round, a path that
 the second round's hold repair read at +0.059 ns at ff, on estimates of the
 new stages, ended at -0.067 ns, and a partition input net that it routed
 again went from 0.35 to 0.90 ns of slew at ss.
+
+The fourth round reads the third's extracted result and changes only the
+nets that are still over a limit. It buffers routed slew as the second and
+third rounds do, with one more rule: where the worst load's slew is within
+20% of the driver's own output slew, the driver is too weak for its load and
+the buffer goes beside it. And each gate pin that the third round's final
+``check_antennas`` still marks gets a ``buf_8`` beside it that takes that pin
+alone, so that the long wire ends on the buffer's input, whose gate area is
+4.7 times that of a scan flop's ``SCD``. It neither repairs nor changes the
+clock tree. In run release-2b, whose ECO stage had three rounds, 6 pins on
+two nets stayed over the slew limit at ss (worst 0.660 ns: a buffer that the
+third round put halfway along 290 um in the crowded middle of band A, whose
+two halves came back routed at 604 and 717 um, and a net round an SRAM that
+the third round routed again), and one scan net stayed over the antenna
+ratio on met1 (592.86 against 400) with six diodes beside its pin, which the
+router had joined to the net through met2.
 
 All arrivals are compared at their nominal delay, midway between early and
 late as the clock figures take them: the balance divides the late arrivals

@@ -96,7 +96,7 @@ foreach net [$block getNets] {
 # A gate pin that still breaks an antenna rule after the previous round's diodes gets a buf_8 beside it,
 # which takes that pin alone, so that the long wire ends on the buffer's input, whose gate area is 0.7425
 # um2 in the cell library against 0.159 for a scan flop's SCD, and the pin keeps only a short stub. In
-# run release-3 the scan net data0[31] ran 129 um on met1 into the SCD pin of
+# run release-2b the scan net data0[31] ran 129 um on met1 into the SCD pin of
 # u_trigger.u_sequencer.data1[23]_reg (side-area ratio 592.86 against 400), and the six diodes that the
 # second and third rounds put beside that pin left the ratio as it was: the router joined them to the net
 # through met2. A trial of a buffer halfway from the driver, on that run's third-round result, left 547.78
@@ -131,11 +131,13 @@ foreach item $split_pins {
 }
 
 # Driver rule, in the last round (ECO_SLEW_DRIVER=1): where the worst load's slew is within 20% of the
-# driver's own output slew, the wire adds little and the driver is too weak for its load, so the buffer
-# goes beside the driver whatever the distances. In run release-3 the third round put buffer
+# driver's own output slew, the wire adds little and the driver is too weak for its load, so a buf_16
+# goes beside the driver whatever the distances. In run release-2b the third round put buffer
 # eco_hold_slew_4 halfway along the 290 um from a buf_4 (place24040) to its one load in the crowded middle
 # of band A; both halves came back routed at 604 and 717 um, and the buf_4 itself read 0.66 ns at its
-# output. A buffer halfway along the remaining half would meet the same crowding.
+# output. A buffer halfway along the remaining half would meet the same crowding. A buf_8 beside the
+# buf_4, in a trial on that run's third-round result, read 0.51 ns at its own output, on 839 um of wire
+# routed again for 157 um between its pins.
 set slew_driver_rule [expr {[info exists ::env(ECO_SLEW_DRIVER)] && $::env(ECO_SLEW_DRIVER)}]
 
 # Halfway along the way that the router takes round an SRAM or partition. Where the straight halfway
@@ -244,8 +246,10 @@ foreach candidate $slew_candidates {
       }
     }
   }
+  set master_name $slew_master
   if {$slew_driver_rule && $reason eq "slew" && $worst < 1.2 * $driver_slew} {
     set cluster 0
+    set master_name sky130_fd_sc_hd__buf_16
   }
   if {$reason eq "antenna"} {
     set where [eco_pin_location [lindex $loads 0]]
@@ -268,7 +272,7 @@ foreach candidate $slew_candidates {
   if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
     error "$name exists already"
   }
-  set master [[ord::get_db] findMaster $slew_master]
+  set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {[lindex $where 0] - [$master getWidth] / 2}] [expr {[lindex $where 1] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -284,8 +288,9 @@ foreach candidate $slew_candidates {
     odb::dbWire_destroy [$net getWire]
   }
   lappend slew_nets [$net getName] [$new_net getName]
-  puts $slew_report [format "buffered %s for %s, %.3f ns, driver %.3f ns, %d loads, %d moved, %s %s %s" \
-    [$net getName] $reason $worst $driver_slew [llength $loads] [llength $moved] [$inst getName] $placement $driver_name]
+  puts $slew_report [format "buffered %s for %s, %.3f ns, driver %.3f ns, %d loads, %d moved, %s %s %s %s" \
+    [$net getName] $reason $worst $driver_slew [llength $loads] [llength $moved] [$inst getName] $master_name \
+    $placement $driver_name]
 }
 puts $slew_report "buffers [llength $slew_candidates]"
 close $slew_report
