@@ -366,4 +366,29 @@ before run top-route-5.
        buffers routed slew again in a third round; in its clean run
        release-2, 26 pins at ss, worst 1.424 ns on the output net of a
        buffer that the third round added, whose own routed wire it never
-       reads (runs/2026-12-26-release-2.rst). Sign-off's electrical class, open
+       reads (runs/2026-12-26-release-2.rst). Its causes: the rounds' own
+       diodes for partition pins started at the partition's origin, buffers
+       beside their drivers kept long wires, and detoured nets were never
+       read. With those fixed, run release-2b left 6 pins on two nets
+       (worst 0.660 ns), and the fourth ECO round (a ``buf_16`` beside a
+       driver too weak for its load) took run closure-1 to no slew pin over
+       at ss, tt or ff in the sign-off command's electrical class
+       (runs/2026-12-26-closure-1.rst). Closed on a build whose stages up
+       to the route are run release-2's; see G7
+   * - G7
+     - Two builds of the top's synthesis from the same inputs, in run
+       release-2 and run clean-3, gave netlists that differ in 48 lines,
+       each naming a different ``u_regs.level_chain`` net on a buffer's
+       output, with the same 18,531 cells. Placement, routing and the ECO
+       rounds follow the netlist, so a result that a build folder carries
+       over from one run is not the result that an empty build of the same
+       commit gives: clean-3's tree stage read setup +0.205 ns at ss where
+       release-2's read -0.067 ns.
+     - medium
+     - None yet. The two netlists differ only where synthesis buffers the
+       constant nets that ``hilomap`` ties (``insbuf``): which buffer drives
+       which of the constant ``u_regs.level_chain`` bits. Four more runs of
+       the synthesis on the same inputs, two file orders among them, all
+       gave clean-3's netlist; what gave release-2 its order was not found.
+       Each run record says which stages a run took from an earlier build.
+     - open (runs/2026-12-26-closure-1.rst, run clean-3)

@@ -431,7 +431,8 @@ the first round of run top-route-8h, 25 nets were still over the measure
 (30,709 um, 2 of them clock nets), and the second round routes the signal
 nets among them again and keeps the clock nets, which its balance reads on
 their routed wires; the third round routes again the signal nets that are
-still over the measure after the second.
+still over the measure after the second, and the fourth those still over it
+after the third.
 The crowding of that strip itself is not mended.
 
 The two sides of the split are then compared at ss: the tap plus the

@@ -23,6 +23,16 @@ hold met and the top judged SIGNOFF FAIL on electrical alone (26 slew pins
 at ss), and was stopped before the project's own checks and the hand-off
 (runs/2026-12-26-release-2.rst), so no later release exists.
 
+Commits 52ce6fd to 0f5b678 mended the causes of release-2's slew misses and
+added a fourth ECO round for the last slew and antenna misses. Run
+closure-1 took a clean checkout of commit 0f5b678 through ``make signoff``
+with a build folder carried over from run release-2 through the route
+stage, so it is not a release run, which starts from an empty build
+folder; its verdicts are in runs/2026-12-26-closure-1.rst and the README.
+No release has been cut from it: a clean run of the four-round flow from
+an empty build folder would place and route a different top netlist
+(design review G7), and none has been made.
+
 Contents
 --------
 

@@ -537,3 +537,43 @@ router's total. Area is the placed standard-cell area with taps.
      - 0 after its router's first call
      - not judged
      - 2026-12-26-release-2.rst
+   * - release-2b
+     - both
+     - ``make signoff`` on a clean clone of 1fe13f2 with release-2's build folder (partition and top through route taken as built), ECO stage and after again, 2 h 23 min; partition SIGNOFF PASS; top SIGNOFF FAIL: electrical open (6 slew pins at ss, worst 0.660 ns), antenna (one scan net, 592.86 against 400) and record failed; every project check passed
+     - +0.038
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 350,930 (sign-off's cell area)
+     - 2026-12-26-closure-1.rst
+   * - eco-4a to eco-4e
+     - ``tsq_top``
+     - trials of a fourth ECO round on release-2b's third-round result: plain routed-slew rounds (4a, 4b), antenna buffer halfway (4c), beside the pin with a ``buf_8`` beside a weak driver (4d), with a ``buf_16`` there (4e: no slew pin over at ss, no antenna net)
+     - +0.037
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - not read
+     - 2026-12-26-closure-1.rst
+   * - clean-3
+     - both
+     - ``make signoff`` on a clean clone of 1fe13f2 with an empty build folder; partition views identical to release-2's; top synthesis netlist differed in 48 net names, so its route differed (31,722 markers to none at iteration 39); stopped in its route stage's first antenna round, its ECO stage being replaced
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after its main detailed route
+     - not read
+     - 2026-12-26-closure-1.rst
+   * - closure-1
+     - both
+     - ``make signoff`` on a clean clone of 0f5b678 (four ECO rounds) with release-2b's build folder (partition and top through route are release-2's), ECO stage and after again; rounds 1 to 3 as in release-2b; partition SIGNOFF PASS; top SIGNOFF FAIL on its stale pending row and record alone, every project check passed; ``--record`` on d47f06a (pending row removed): top SIGNOFF PASS, 29 passed
+     - +0.037
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 350,983 (sign-off's cell area)
+     - 2026-12-26-closure-1.rst

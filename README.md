@@ -11,44 +11,46 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run release-1 (runs/2026-12-26-release-1.rst),
-the clean run of release 1.0 at commit 03c64d3, with the four partitions along
-the south edge and the eight SRAMs above them. The dense patch between the
-two SRAMs of the lowest row is the sequencer slot.
+The picture is the routed top of run closure-1 (runs/2026-12-26-closure-1.rst),
+drawn by the finish stage's picture step, with the four partitions along the
+south edge and the eight SRAMs above them. The dense patch between the two
+SRAMs of the lowest row is the sequencer slot.
 
-**Status: not signed off.** Run release-1 took a clean checkout of commit
-03c64d3 through `make signoff` in one uninterrupted run of 3 hours 59
-minutes, then `make handoff` and `signoff run --release` on each level. The
-event partition signs off: SIGNOFF PASS, with the release bars too. The top
-does not: SIGNOFF FAIL, with routing, antenna, DRC, LVS, clocks and IR clean
-and two items open, hold at ff (-0.027 ns on two endpoints; setup is met at
-+0.043 ns) and 38 pins over the 0.5 ns slew limit at ss, inputs of the top's
-clock-tree buffers on long upper nets (worst 0.563 ns). Its record check
-failed too, since runs/signoff.csv held an earlier run's figures; it now
-holds this run's. The clock figures meet their limits: skew 0.606 ns
-against 0.7.
+**Status: tsq_event and tsq_top judged SIGNOFF PASS by the sign-off
+command, on run closure-1's build, whose stages up to the top's route come
+from an earlier run (see below).** Run
+closure-1 took a clean checkout of commit 0f5b678 through `make signoff`
+in one uninterrupted run, with run release-2b's build folder copied in
+(runs/2026-12-26-closure-1.rst). The build's stamps hold each stage's
+inputs by content, so the partition and the top's stages up to its route
+stage were taken as built by run release-2, a clean run from an empty
+build folder, and the top's four-round ECO stage and everything after it
+ran again. In `make signoff` the sign-off command judged tsq_event SIGNOFF
+PASS and tsq_top SIGNOFF FAIL with 28 checks passed and two failed on
+stale files alone: electrical, whose pending row was still listed though
+all 19 of its items passed (no pin over the slew limit at ss, tt or ff),
+and record, against release-1's figures in runs/signoff.csv. Every project
+check passed: flat timing (setup +0.037 ns at ss, hold +0.056 ns at ff),
+clock figures (skew 0.446 ns), hold-buffer share, SRAM read window, scan
+shift and the top's floorplan check, with their self-tests. With the
+pending row removed (commit d47f06a, nothing else changed), `signoff run
+signoff/tsq_top.toml --record` on a clean clone of that commit, on the same
+build, gave SIGNOFF PASS with 29 checks passed and wrote runs/signoff.csv.
+signoff/pending is empty.
 
-The ECO stage was then rebuilt in three rounds (commits b1fb564, 2deb014
-and 5b24daa): the first splits the slow clock nets between their buffer and
-a copy, the second balances the tree and repairs on the first's extracted
-parasitics with detoured clock nets kept as routed, and the third repairs
-hold alone; after each detailed route, the signal nets of markers left are
-routed again. Run release-2 took a clean checkout of commit 5b24daa through
-`make signoff` to GDS and the sign-off command's verdicts, and was stopped
-before the project's own checks so that the
-work could land (runs/2026-12-26-release-2.rst). The partition signs off.
-The top is judged SIGNOFF FAIL with 27 checks passed and one item open:
-26 pins over the slew limit at ss (worst 1.424 ns, on the output net of a
-buffer that the third round added for routed slew). Setup and hold are met
-at every corner (setup +0.020 ns at ss, hold +0.055 ns at ff in the
-finish stage's reports); the slack class failed only on its stale pending
-row, now removed, and the record check on release-1's figures. Routing,
-antenna, DRC, LVS, clocks and IR passed. The project's own checks did not
-run on it. The second round's router took 124 minutes; the second and third
-rounds now route again only the nets of the cells that they change, which
-took it to 76 minutes in trial top-route-9 and is not yet part of a clean
-run. Every open item is in signoff/pending.
-
+Earlier runs: run release-1, the clean run of release 1.0 at commit
+03c64d3, judged the top SIGNOFF FAIL on hold at ff (-0.027 ns) and 38 slew
+pins (runs/2026-12-26-release-1.rst). Run release-2, a clean run of commit
+5b24daa with the three-round ECO stage, left 26 slew pins at ss
+(runs/2026-12-26-release-2.rst): the ECO stage's own diodes for two
+partition pins went to the partition's origin, 480 um from the pins, and
+its routed-slew buffers went beside their drivers on long wires and missed
+the detoured nets. Run release-2b, with those fixed, left 6 slew pins on
+two nets and one scan net over the antenna ratio, which the fourth ECO
+round now handles. A clean run from an empty build folder with the
+four-round ECO stage has not been made: top synthesis does not repeat
+exactly between builds (48 net names on constant nets differ, design review
+G7), so such a run would place and route a different, equivalent netlist.
 ## Targets
 
 | target | limit | measured | run |
@@ -63,15 +65,15 @@ run. Every open item is in signoff/pending.
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, with the release bars too (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | release-1 |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | release-1 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: electrical open (26 slew pins at ss), slack met at every corner, 27 checks pass (see the status above); in release-1, slack and electrical open | release-2 (commit 5b24daa), stopped before the project's checks |
-| top global route | no overflow | 0, 3.15 m of wire | release-1 |
-| top routing | clean | sign-off's routing, antenna, DRC and LVS clean; the uncapped detailed router went from 30,410 markers to none at iteration 16 and stayed clean through each antenna round and the ECO stage's router | release-1 |
-| setup and hold, flat, extracted | met | setup +0.043 ns at ss; **hold -0.027 ns at ff, missed** in `func` and `shift`; hold +0.150 ns at ss | release-1, flat timing |
-| tap spread at ss | at most 150 ps | 53.9 ps | release-1, clock figures |
-| insertion delay | at most 6.0 ns | 5.402 ns, at a top register | release-1, clock figures |
-| skew | at most 0.7 ns | 0.606 ns, from a top register at 4.796 ns to a top register at 5.402 ns; top registers 4.796 to 5.402 ns, SRAM pins 4.860 to 5.200 ns, partition registers 5.010 to 5.299 ns (an estimate, typical SRAM view) | release-1, clock figures |
-| hold buffers | under 8% of cell area | 0.64% of the design (0.71% of the top) | release-1, hold-buffer share |
-| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins; top 0.49% (8.85 mV) at 144.3 mW, with each SRAM at its Liberty power and 5 mW more, and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | release-1, signoff ir |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with `--record` on commit d47f06a; in `make signoff` of 0f5b678, SIGNOFF FAIL on the stale pending row and record alone (see the status above) | closure-1 (commit 0f5b678, build carried over from release-2 through the route stage) |
+| top global route | no overflow | 0, 3.21 m of wire | release-2 (route stage taken over by closure-1) |
+| top routing | clean | sign-off's routing (32,845 signal nets, no open, short or rule violation), antenna (no net), DRC (236 rules) and LVS clean; the route stage's detailed router went from 31,422 markers to none at iteration 23, and each ECO round's router ended with none | closure-1 |
+| setup and hold, flat, extracted | met | setup +0.037 ns at ss, hold +0.056 ns at ff, in `func` and `shift`; hold +0.363 ns at ss | closure-1, flat timing |
+| tap spread at ss | at most 150 ps | 16.0 ps | closure-1, clock figures |
+| insertion delay | at most 6.0 ns | 5.509 ns, at an SRAM clock pin | closure-1, clock figures |
+| skew | at most 0.7 ns | 0.446 ns; top registers 5.064 to 5.442 ns, SRAM pins 5.146 to 5.509 ns, partition registers 5.255 to 5.508 ns (an estimate, typical SRAM view) | closure-1, clock figures |
+| hold buffers | under 8% of cell area | 0.74% of the design (0.96% of the top) | closure-1, hold-buffer share |
+| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins (release-1); top 0.545% (9.81 mV, VGND) at 147.6 mW, with each SRAM at its Liberty power and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | closure-1, signoff ir |
 | scan chains | every flip-flop, flushed | all 12 chains of the top and the partition's chains pass in the final netlists, the partitions' chains through the `test_mode` gate | release-1, scan shift simulation |
 
 ## Layout of the repository
@@ -115,5 +117,9 @@ run top-route-8h, also beside other runs. In run release-2, alone on the
 machine until its second ECO round, the top's route took 80 minutes and
 the three ECO rounds 15, 146 and 35 minutes; its top stages ended 5 hours
 43 minutes after the start, and with the sign-off command on both levels
-and the project's checks `make signoff` takes over six hours. The
-top's part of the sign-off takes about 15 minutes.
+and the project's checks `make signoff` takes over six hours. In run
+closure-1, whose second and third rounds route again only the nets of the
+cells that they change, the four ECO rounds took 14, 86, 12 and 2.4
+minutes; from an empty build folder that puts `make signoff` at about five
+hours, not measured. The top's part of the sign-off takes about 15
+minutes.
