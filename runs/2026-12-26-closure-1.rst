@@ -256,10 +256,13 @@ described above.
        +0.056 ns at ff (``u_trigger.u_condition.data0[47]_reg/SCD``), in
        ``func`` and ``shift``
    * - clock figures
-     - PASS: skew 0.446 ns (top registers 5.064 to 5.442 ns, SRAM pins
-       5.146 to 5.509 ns, partition registers 5.255 to 5.508 ns, the last an
-       estimate on the typical SRAM view), insertion delay 5.509 ns, tap
-       spread 16.0 ps
+     - PASS: skew 0.449 ns (top registers 5.067 to 5.444 ns, SRAM pins
+       5.172 to 5.515 ns, partition registers 5.255 to 5.508 ns, the last an
+       estimate on the typical SRAM view), insertion delay 5.515 ns, tap
+       spread 16.1 ps. These figures are from the same check run again by
+       ``make handoff`` on the same build, which removed ``make
+       signoff``'s report before it was read; the figures first read here
+       were release-2b's, from the copied build folder
    * - hold-buffer share
      - PASS: 0.74% of the design's cell area (650 cells), 0.96% of the top's
    * - SRAM read window, scan shift (top, partition, self-test), floorplan

@@ -31,7 +31,7 @@ stale files alone: electrical, whose pending row was still listed though
 all 19 of its items passed (no pin over the slew limit at ss, tt or ff),
 and record, against release-1's figures in runs/signoff.csv. Every project
 check passed: flat timing (setup +0.037 ns at ss, hold +0.056 ns at ff),
-clock figures (skew 0.446 ns), hold-buffer share, SRAM read window, scan
+clock figures (skew 0.449 ns), hold-buffer share, SRAM read window, scan
 shift and the top's floorplan check, with their self-tests. With the
 pending row removed (commit d47f06a, nothing else changed), `signoff run
 signoff/tsq_top.toml --record` on a clean clone of that commit, on the same
@@ -69,9 +69,9 @@ G7), so such a run would place and route a different, equivalent netlist.
 | top global route | no overflow | 0, 3.21 m of wire | release-2 (route stage taken over by closure-1) |
 | top routing | clean | sign-off's routing (32,845 signal nets, no open, short or rule violation), antenna (no net), DRC (236 rules) and LVS clean; the route stage's detailed router went from 31,422 markers to none at iteration 23, and each ECO round's router ended with none | closure-1 |
 | setup and hold, flat, extracted | met | setup +0.037 ns at ss, hold +0.056 ns at ff, in `func` and `shift`; hold +0.363 ns at ss | closure-1, flat timing |
-| tap spread at ss | at most 150 ps | 16.0 ps | closure-1, clock figures |
-| insertion delay | at most 6.0 ns | 5.509 ns, at an SRAM clock pin | closure-1, clock figures |
-| skew | at most 0.7 ns | 0.446 ns; top registers 5.064 to 5.442 ns, SRAM pins 5.146 to 5.509 ns, partition registers 5.255 to 5.508 ns (an estimate, typical SRAM view) | closure-1, clock figures |
+| tap spread at ss | at most 150 ps | 16.1 ps | closure-1, clock figures as run again by `make handoff` |
+| insertion delay | at most 6.0 ns | 5.515 ns, at an SRAM clock pin | closure-1, clock figures as run again by `make handoff` |
+| skew | at most 0.7 ns | 0.449 ns; top registers 5.067 to 5.444 ns, SRAM pins 5.172 to 5.515 ns, partition registers 5.255 to 5.508 ns (an estimate, typical SRAM view) | closure-1, clock figures as run again by `make handoff` |
 | hold buffers | under 8% of cell area | 0.74% of the design (0.96% of the top) | closure-1, hold-buffer share |
 | static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins (release-1); top 0.545% (9.81 mV, VGND) at 147.6 mW, with each SRAM at its Liberty power and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | closure-1, signoff ir |
 | scan chains | every flip-flop, flushed | all 12 chains of the top and the partition's chains pass in the final netlists, the partitions' chains through the `test_mode` gate | release-1, scan shift simulation |
