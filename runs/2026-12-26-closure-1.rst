@@ -274,7 +274,12 @@ described above.
      - SIGNOFF PASS, 29 passed; record not applicable, since the run wrote
        runs/signoff.csv (18 figures); electrical 19 of 19 items, DRC 871 s
    * - ``make handoff``, ``signoff run --release`` on both levels
-     - RELEASE_VERDICT
+     - ``make handoff RUN=closure-1`` on the clone of d47f06a: 44 files,
+       every timing verdict PASS; its manifest names the commit as
+       ``d47f06a-dirty``, since the ``--record`` run had rewritten
+       runs/signoff.csv in that clone. Then ``--release``: ``tsq_event``
+       SIGNOFF PASS, 27 passed; ``tsq_top`` SIGNOFF PASS, 30 passed, its
+       record check 20 of 20 against the figures just written
 
 IR drop at the top: 0.545% (9.81 mV, VGND) and 0.525% (VPWR) against 2%,
 at 147.61 mW, with each SRAM at its Liberty power and the partitions at

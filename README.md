@@ -35,8 +35,10 @@ clock figures (skew 0.449 ns), hold-buffer share, SRAM read window, scan
 shift and the top's floorplan check, with their self-tests. With the
 pending row removed (commit d47f06a, nothing else changed), `signoff run
 signoff/tsq_top.toml --record` on a clean clone of that commit, on the same
-build, gave SIGNOFF PASS with 29 checks passed and wrote runs/signoff.csv.
-signoff/pending is empty.
+build, gave SIGNOFF PASS with 29 checks passed and wrote runs/signoff.csv;
+`signoff run --release` then gave SIGNOFF PASS on both levels (tsq_top 30
+checks, its record among them). signoff/pending is empty. No release has
+been cut from this build (doc/release.rst).
 
 Earlier runs: run release-1, the clean run of release 1.0 at commit
 03c64d3, judged the top SIGNOFF FAIL on hold at ff (-0.027 ns) and 38 slew
