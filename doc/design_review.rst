@@ -374,7 +374,9 @@ before run top-route-5.
        driver too weak for its load) took run closure-1 to no slew pin over
        at ss, tt or ff in the sign-off command's electrical class
        (runs/2026-12-26-closure-1.rst). Closed on a build whose stages up
-       to the route are run release-2's; see G7
+       to the route are run release-2's, and again on run release-3 from an
+       empty build folder: no pin over at ss, tt or ff, worst 0.422 ns
+       (runs/2026-12-26-release-3.rst)
    * - G7
      - Two builds of the top's synthesis from the same inputs, in run
        release-2 and run clean-3, gave netlists that differ in 48 lines,
@@ -385,10 +387,21 @@ before run top-route-5.
        commit gives: clean-3's tree stage read setup +0.205 ns at ss where
        release-2's read -0.067 ns.
      - medium
-     - None yet. The two netlists differ only where synthesis buffers the
-       constant nets that ``hilomap`` ties (``insbuf``): which buffer drives
-       which of the constant ``u_regs.level_chain`` bits. Four more runs of
-       the synthesis on the same inputs, two file orders among them, all
-       gave clean-3's netlist; what gave release-2 its order was not found.
-       Each run record says which stages a run took from an earlier build.
-     - open (runs/2026-12-26-closure-1.rst, run clean-3)
+     - Cause found in part, remedy tried, not applied. In 116 more runs of
+       the top's synthesis on the same inputs, about one in ten gave
+       another netlist, with or without the synthesis tool's thread limit,
+       single-threaded elaboration or fixed addresses: the order of the
+       module's connections that reaches ``insbuf`` varies, and ``insbuf``
+       numbers the buffers of the tied nets in that order. What makes the
+       order vary was not found. Naming each such buffer after the net it
+       drives (``rename -wire``) gave one netlist in 20 of 20 runs; it is
+       not applied, since run release-3 was under way on the committed
+       synthesis and the renamed netlist is another one. Run release-3
+       also showed that top placement does not repeat on 10 threads: with
+       its netlist, floorplan and stamps equal to clean-3's, the initial
+       placement parts at its first iteration, so the comment in the top's
+       settings that pinned threads make a run repeat exactly is wrong for
+       placement. Each run record says which stages a run took from an
+       earlier build, and the record check compares each clean run with
+       the last recorded one
+     - open (runs/2026-12-26-release-3.rst)

@@ -9,6 +9,17 @@ south edge and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros above them.
 The ports and registers are given in the interface description, section
 Top-level ports, and the floorplan in the floorplan description.
 
+Release 1.1 is handed off from run release-3, a clean ``make signoff``
+from an empty build folder, with both levels SIGNOFF PASS under the release
+bars (runs/2026-12-26-release-3.rst, release notes section Release 1.1). Between
+the two release commits only the top's ECO stage, its finish stage's input
+and the Makefile changed (no RTL, constraint, floorplan, placement, clock
+tree stage or route script), so the ports, pins and budgets are release 1.0's;
+its timing, clock and drop figures are in the release notes and its run
+record. The figures in these notes are
+still release 1.0's, as below, and were not read again on release-3's
+hand-off folder.
+
 Release 1.0 is handed off from run release-1, a clean ``make signoff`` of
 commit 03c64d3 (runs/2026-12-26-release-1.rst). The sign-off command judges
 its top SIGNOFF FAIL with slack (hold -0.027 ns at ff) and electrical (38
@@ -507,6 +518,11 @@ integrator must check these again on the new top:
 
 State of the hand-off
 ---------------------
+
+The views of release 1.1 come from run release-3, which is signed off at
+both levels: setup +0.062 ns at ss, hold +0.060 ns at ff, no pin over the
+slew limit, routing, antenna, DRC and LVS clean, skew 0.408 ns, no pending
+item. The rest of this section describes release 1.0.
 
 The views of release 1.0 come from run release-1, which is not signed off
 at the top. Its routing is finished, and the sign-off command finds no

@@ -1,5 +1,110 @@
-STRUVITE-TSQ release 1.0
-========================
+STRUVITE-TSQ releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 hands ``tsq_top`` to chip integration signed off. The release
+commit is 37ce3e6. Its release run, release-3, took a clean checkout of
+commit f1725d7 through ``make signoff`` in one uninterrupted run from an
+empty build folder; commit 37ce3e6 differs from it only in
+runs/signoff.csv, which the sign-off command wrote from that run's build
+with ``--record``. ``make handoff`` and ``signoff run --release`` on each
+level then ran on a clean checkout of 37ce3e6 with the same build
+(runs/2026-12-26-release-3.rst).
+
+Changes since release 1.0: the top's ECO stage in four rounds on the routed
+database (repair and clock balance, slew buffering on routed wires, hold,
+and the last slew and antenna pins), with the fixes of runs release-2 and
+release-2b (commits b1fb564 to 0f5b678), and signoff/pending emptied.
+
+Signed off
+~~~~~~~~~~
+
+Both levels. ``tsq_event`` SIGNOFF PASS in ``make signoff`` (27 checks
+passed) and with the release bars. ``tsq_top``: in ``make signoff`` the
+sign-off command judged it SIGNOFF FAIL with 29 checks passed and one
+failed, record, since runs/signoff.csv then held run closure-1's figures
+and the excepted endpoint count was 324 against 323; with ``--record`` on
+the same build SIGNOFF PASS, 29 passed; with the release bars on commit
+37ce3e6 SIGNOFF PASS, 30 passed. Every project check passed in ``make
+signoff``.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result, run release-3
+   * - ``make signoff`` of f1725d7, empty build folder
+     - 4 hours 27 minutes; ``tsq_event`` SIGNOFF PASS, 27 passed;
+       ``tsq_top`` SIGNOFF FAIL on record alone, 29 passed; flat timing,
+       clock figures, hold-buffer share, SRAM read window (an estimate),
+       scan shift on both levels, the top's floorplan check and the
+       self-tests PASS
+   * - ``signoff run signoff/tsq_top.toml --record``
+     - SIGNOFF PASS, 29 passed; 18 figures written to runs/signoff.csv
+   * - ``make handoff RUN=release-3`` on 37ce3e6
+     - 43 files; the manifest names run release-3 and commit 37ce3e6, every
+       timing verdict PASS (the SRAM read window an estimate). Not read
+       back for this run
+   * - ``signoff run --release``, ``tsq_event`` then ``tsq_top``
+     - ``tsq_event`` SIGNOFF PASS, 27 passed; ``tsq_top`` SIGNOFF PASS, 30 passed
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release-3
+   * - setup and hold, flat, extracted
+     - met at ss and ff, both modes
+     - setup +0.062 ns at ss, hold +0.060 ns at ff
+   * - tap spread at ss
+     - at most 150 ps
+     - 10.0 ps
+   * - insertion delay
+     - at most 6.0 ns
+     - 5.174 ns, at an SRAM clock pin
+   * - skew over the sample domain
+     - at most 0.7 ns
+     - 0.408 ns
+   * - hold buffers
+     - under 8% of the cell area
+     - 0.72% of the design, 0.92% of the top
+   * - static IR drop
+     - 3%, of which 2% in the top and 1% in a partition
+     - top 0.601%, partition 0.021% (release-1), an estimate (typical SRAM
+       view, SRAM at its Liberty power)
+   * - slew
+     - at most 0.5 ns
+     - no pin over at ss, tt or ff; worst 0.422 ns at ss
+   * - trigger-out latency
+     - at most 7 cycles
+     - 6 cycles
+   * - outline
+     - 1.2:1, die area at most 4,997,000 um2
+     - 2,449.5 by 2,040.0 um
+
+Open and not checked
+~~~~~~~~~~~~~~~~~~~~
+
+No item is pending. Design review G7 stays open: top synthesis gives
+another, equivalent netlist in about one run in ten, and top placement on
+10 threads does not repeat exactly, so a rebuild of 37ce3e6 from an empty
+build folder may give another layout, which the sign-off command's record
+check would then report. The release is the layout of run release-3. The
+hand-off views of release-3 were not read back; the items under release
+1.0's Not checked below apply to this release too, and the layout's reach
+past the outline was not read again on release-3's GDS.
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``tsq_top`` to chip integration as a hard block in
 sky130hd: the trigger sequencer of a 96-channel logic analyzer chip at 82 MHz,
@@ -21,7 +126,8 @@ the working build (run top-route-8h) is recorded beside the release run, and
 run release-2, a clean run of commit 5b24daa, reached GDS with setup and
 hold met and the top judged SIGNOFF FAIL on electrical alone (26 slew pins
 at ss), and was stopped before the project's own checks and the hand-off
-(runs/2026-12-26-release-2.rst), so no later release exists.
+(runs/2026-12-26-release-2.rst), so no later release existed before
+release 1.1 above.
 
 Commits 52ce6fd to 0f5b678 mended the causes of release-2's slew misses and
 added a fourth ECO round for the last slew and antenna misses. Run
@@ -29,12 +135,11 @@ closure-1 took a clean checkout of commit 0f5b678 through ``make signoff``
 with a build folder carried over from run release-2 through the route
 stage, so it is not a release run, which starts from an empty build
 folder; its verdicts are in runs/2026-12-26-closure-1.rst and the README.
-No release has been cut from it: a clean run of the four-round flow from
-an empty build folder would place and route a different top netlist
-(design review G7), and none has been made.
+No release was cut from it. Release 1.1 above comes from run release-3,
+the clean run from an empty build folder that followed.
 
 Contents
---------
+~~~~~~~~
 
 The release is one commit of the repository. It holds the RTL and its
 reference model, the self-checking testbench and the scan bench, the
@@ -56,7 +161,7 @@ not stop the folder: the manifest lists each timing report with its verdict,
 and for release-1 it lists the failing flat timing reports at ff as FAIL.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +193,7 @@ What was run
 threads and the top's on 10, beside other runs.
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +228,7 @@ Targets
      - 2,449.5 by 2,040.0 um
 
 Signed off
-----------
+~~~~~~~~~~
 
 The event partition ``tsq_event`` is signed off. Run release-1 rebuilt it
 from its sources and gave SIGNOFF PASS with 27 checks passed, with the
@@ -132,7 +237,7 @@ release bars too. It routes clean, with no DRC, LVS or antenna fault.
 The top is not signed off.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each open item of the top stands in signoff/pending.
 
@@ -162,7 +267,7 @@ limit; it left hold at -0.067 ns at ff and 25 signal pins over the slew
 limit (worst 0.912 ns).
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The layout reaches up to 0.24 um past the block's outline: the rails and
   cells of the first and last rows and the met4 straps at the south and north

@@ -559,7 +559,7 @@ router's total. Area is the placed standard-cell area with taps.
      - 2026-12-26-closure-1.rst
    * - clean-3
      - both
-     - ``make signoff`` on a clean clone of 1fe13f2 with an empty build folder; partition views identical to release-2's; top synthesis netlist differed in 48 net names, so its route differed (31,722 markers to none at iteration 39); stopped in its route stage's first antenna round, its ECO stage being replaced
+     - ``make signoff`` on a clean clone of 1fe13f2 with an empty build folder; partition views identical to release-2's; top synthesis netlist differed in 48 net names and its placement did not repeat either (found in run release-3), so its route differed (31,722 markers to none at iteration 39); stopped in its route stage's first antenna round, its ECO stage being replaced
      - not read
      - not read
      - not read
@@ -577,3 +577,13 @@ router's total. Area is the placed standard-cell area with taps.
      - 0
      - 350,983 (sign-off's cell area)
      - 2026-12-26-closure-1.rst
+   * - release-3
+     - both
+     - ``make signoff`` on a clean clone of f1725d7 with an empty build folder, 4 h 27 min; partition views identical to release-2's, top netlist clean-3's; partition SIGNOFF PASS; top SIGNOFF FAIL on record alone (excepted endpoints 324 against 323), every other check and every project check passed; ``--record`` on its build: top SIGNOFF PASS, 29 passed; on 37ce3e6 ``make handoff`` (43 files) and ``--release``: SIGNOFF PASS on both levels (27 and 30 passed); release 1.1
+     - +0.062
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 346,010 (sign-off's cell area)
+     - 2026-12-26-release-3.rst
