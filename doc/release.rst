@@ -48,8 +48,9 @@ What was run
      - SIGNOFF PASS, 29 passed; 18 figures written to runs/signoff.csv
    * - ``make handoff RUN=release-3`` on 37ce3e6
      - 43 files; the manifest names run release-3 and commit 37ce3e6, every
-       timing verdict PASS (the SRAM read window an estimate). Not read
-       back for this run
+       timing verdict PASS (the SRAM read window an estimate). Read back in
+       part: sha256 sums, the LEF, the GDS and the three timing models
+       each read alone (run record)
    * - ``signoff run --release``, ``tsq_event`` then ``tsq_top``
      - ``tsq_event`` SIGNOFF PASS, 27 passed; ``tsq_top`` SIGNOFF PASS, 30 passed
 
@@ -99,9 +100,10 @@ another, equivalent netlist in about one run in ten, and top placement on
 10 threads does not repeat exactly, so a rebuild of 37ce3e6 from an empty
 build folder may give another layout, which the sign-off command's record
 check would then report. The release is the layout of run release-3. The
-hand-off views of release-3 were not read back; the items under release
-1.0's Not checked below apply to this release too, and the layout's reach
-past the outline was not read again on release-3's GDS.
+hand-off views of release-3 were read back in part: the timing models
+were not timed under a wrapper against the budgets. The items under
+release 1.0's Not checked below apply to this release too; release-3's GDS
+reaches 0.24 um past the outline, as release-1's did.
 
 Release 1.0
 -----------

@@ -153,9 +153,25 @@ names a clean commit, and then ran ``make handoff RUN=release-3`` and
      - SIGNOFF PASS, 30 passed, its record check 20 of 20 against the
        figures just written, 13 minutes
 
-The hand-off folder was not read back in OpenROAD, OpenSTA or KLayout for
-this run; its views are built by the same scripts as those read back for
-runs top-route-4 and top-route-8d.
+A shorter read-back than release-1's followed, each view in a session of
+its own:
+
+- the manifest's 43 sha256 sums matched the files;
+- the top's LEF, read in OpenROAD after the kit's technology and cell
+  LEF: one BLOCK macro ``tsq_top`` of 2,449.5 by 2,040.0 um with 449 pins,
+  447 of them signal pins;
+- the GDS in KLayout: 344 cells, one top cell ``tsq_top``, 53 layers, a box
+  from (-0.19, -0.24) to (2,449.69, 2,040.24) um, so the layout again
+  reaches up to 0.24 um past the outline; under the top cell 185,909
+  standard cells, 8 SRAMs and 4 partitions (and 343,942 other instances,
+  vias among them, not sorted further);
+- the timing models at ss, tt and ff, each read alone in OpenSTA: one cell
+  ``tsq_top`` with 461 pin objects in each (the difference from the LEF's
+  449 pins was not traced).
+
+Not done for this run: the timing models linked under a wrapper and timed
+against the budgets, the netlist with its SPEF and SDC in plain OpenSTA,
+and the pin order in the DEF, which release-1's read-back did.
 
 Top synthesis repeat probes (design review G7)
 ----------------------------------------------
@@ -241,6 +257,6 @@ What went unchecked
   and move a figure, the endpoint counts most easily.
 - Which endpoint the excepted count gained against run closure-1 was not
   read.
-- The hand-off views of this run were not read back.
+- The hand-off views of this run were read back only in part (above).
 - The probes ran one synthesis script on one machine; the remedy above was
   tried in 20 runs only, and its netlist was not taken through the flow.
