@@ -798,7 +798,7 @@ proc insert_own_diodes {pins} {
     [$::block findInst $name] setPlacementStatus $status
   }
   connect_supplies
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -congestion_report_file $::report_dir/${::eco_prefix}_diode_congestion.rpt -allow_congestion
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

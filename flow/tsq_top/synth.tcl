@@ -55,6 +55,10 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
+# insbuf numbers its buffers in the order in which the connections reach it, and that order varies
+# from one run to the next, so the same netlist came out with other buffer names in about one run in ten.
+# Naming each buffer after the net that it drives makes the netlist repeat.
+yosys rename -wire -suffix _tie {n:$auto$insbuf*}
 check -assert -mapped
 
 # Netlist and reports
