@@ -66,6 +66,17 @@ proc is_register {inst} {
   return [expr {[is_flop $master] || [is_scan_flop $master]}]
 }
 
+# The lists come back sorted by cell name. Sorted as they were, by their database handles, they followed
+# the cells' memory addresses, which differ from run to run: the read capture cells then went into other
+# rows of their channels, and placement did not repeat.
+proc sorted_by_name {insts} {
+  set by_name [dict create]
+  foreach inst $insts {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+}
+
 proc capture_cells {net depth} {
   set cells {}
   foreach load [loads_of $net] {
@@ -86,7 +97,7 @@ proc capture_cells {net depth} {
       }
     }
   }
-  return [lsort -unique $cells]
+  return [sorted_by_name $cells]
 }
 
 proc capture_registers {sram} {
@@ -100,7 +111,7 @@ proc capture_registers {sram} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [sorted_by_name $registers]
 }
 
 # Supplies
