@@ -166,8 +166,12 @@ its own:
   standard cells, 8 SRAMs and 4 partitions (and 343,942 other instances,
   vias among them, not sorted further);
 - the timing models at ss, tt and ff, each read alone in OpenSTA: one cell
-  ``tsq_top`` with 461 pin objects in each (the difference from the LEF's
-  449 pins was not traced).
+  ``tsq_top`` with 461 pin objects in each. The difference from the LEF's
+  449 pins was traced afterwards in the tt model's text: 449 ``pin``
+  groups, the bits of 12 buses among them inside ``bus`` groups (``arm_in``,
+  ``drn_data``, ``haddr``, ``hrdata``, ``hsize``, ``htrans``, ``hwdata``,
+  ``scan_in``, ``scan_out``, ``smp_d0``, ``smp_d1``, ``trig_out``), and
+  OpenSTA lists each bus as a pin object beside its bits: 449 + 12 = 461.
 
 Not done for this run: the timing models linked under a wrapper and timed
 against the budgets, the netlist with its SPEF and SDC in plain OpenSTA,
