@@ -283,13 +283,14 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 # alone, then extracted and timed at both corners. The second reads every net that the first did not change
 # on the first's extracted parasitics.
 ECO_ROUND_SCRIPTS := flow/tsq_top/detours.py flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl flow/tsq_top/clock_clone.tcl \
-  flow/tsq_top/useful_skew.tcl flow/tsq_top/routed_slew.tcl
+  flow/tsq_top/useful_skew.tcl flow/tsq_top/routed_slew.tcl flow/tsq_top/eco_round.sh
 
 # One round: prefix, input and output checkpoints, switches
 define eco_round
 	$(call run,$(1)_detours,$(TOP),ODB=$(TOP)/$(2).odb OUTPUT=$(TOP)/reports/$(1)_detours.txt $(OPENROAD_PYTHON) flow/tsq_top/detours.py)
 	@tail -n 1 $(TOP)/logs/$(1)_detours.log
-	$(call run,$(1),$(TOP),$(TOP_ENV) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PREFIX=$(1) ECO_OWN_DIODES=1 $(4) $(OPENROAD) flow/tsq_top/eco.tcl)
+	$(call run,$(1),$(TOP),$(TOP_ENV) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PREFIX=$(1) ECO_OWN_DIODES=1 $(4) \
+	  bash flow/tsq_top/eco_round.sh $(TOP)/reports/$(1)_no_access.txt $(OPENROAD) flow/tsq_top/eco.tcl)
 	$(call run,$(1)_extract_slow,$(TOP),$(TOP_ENV) STAGE=$(3) CORNER=slow $(OPENROAD) flow/common/extract.tcl)
 	$(call run,$(1)_extract_fast,$(TOP),$(TOP_ENV) STAGE=$(3) CORNER=fast $(OPENROAD) flow/common/extract.tcl)
 	$(call run,$(1)_func_slow,$(TOP),$(TOP_ENV) STAGE=$(3) MODE=func CORNER=slow CLOCK_TREE=1 PARASITICS=extracted SDC=constraints/tsq_top.func.sdc $(OPENROAD) flow/common/report_corner.tcl)

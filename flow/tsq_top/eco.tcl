@@ -649,14 +649,36 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set no_access_file $report_dir/${eco_prefix}_no_access.txt
+set no_access_exit 3
+if {[file exists $no_access_file]} {
+  set channel [open $no_access_file r]
+  set listed [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$no_access_file names net $name, which is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+  }
+  puts "eco: [llength $listed] nets with a pin that had no access point in an earlier session: [join $listed {, }]"
+}
 puts "eco: [dict size $touched] nets routed again"
 
 # The router's log is held until it ends, to read a failure from it, so it writes its markers after each
 # iteration to files of their own as well, which show how far it got (run top-route-7's ECO router ran for
 # over 40 minutes without a line).
 # The router can still stop on a pin of an untouched net that has lost its access point (DRT-1231). That
-# net's wires are then removed and the route runs again, at most ten times. A clock net stops the stage
-# instead, since the ECO leaves clock nets as routed.
+# net's name is added to a list, and the session ends with its own exit code; eco_round.sh then starts the
+# round again in a new session, which routes the listed nets again with the touched ones, at most ten
+# times. In run repeat-1 the detailed router, started again in the same session after such a stop at 80% of
+# its first iteration, kept the 1,172 markers that it had at the stop through all 64 iterations, and the
+# passes over the markers' nets did no better. A clock net stops the stage instead, since the ECO leaves
+# clock nets as routed.
 # The router runs to its own end iteration and up to three antenna rounds follow, as in the route stage.
 set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set drc_report $report_dir/${eco_prefix}_drc.rpt
@@ -718,26 +740,28 @@ proc route_markers_again {} {
 }
 
 proc route_in_place {} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::iterations -verbose 1 \
-      -drc_report_iter_step 1} message]
-    set text [utl::redirectStringEnd]
-    puts -nonewline $text
-    if {!$failed} {
-      restore_htree
-      return
-    }
-    if {$attempt == 10 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-      error "detailed route: $message"
-    }
-    set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[dict exists $::clock_nets [$net getName]]} {
-      error "$inst_name/$pin_name on clock net [$net getName] has no access point"
-    }
-    odb::dbWire_destroy [$net getWire]
-    puts "eco: $inst_name/$pin_name has no access point, net [$net getName] is routed again"
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter $::iterations -verbose 1 \
+    -drc_report_iter_step 1} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {!$failed} {
+    restore_htree
+    return
   }
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    error "detailed route: $message"
+  }
+  set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[dict exists $::clock_nets [$net getName]]} {
+    error "$inst_name/$pin_name on clock net [$net getName] has no access point"
+  }
+  set channel [open $::no_access_file a]
+  puts $channel [$net getName]
+  close $channel
+  puts "eco: $inst_name/$pin_name has no access point; the round starts again in a new session, with net\
+    [$net getName] routed again from the start"
+  exit $::no_access_exit
 }
 
 route_in_place

@@ -4,7 +4,7 @@
 set max_routing_layer met5
 
 # The top's stages run on 10 threads, pinned because a step's result can depend on its thread count.
-# Global placement runs on one thread (place.tcl).
+# Global placement did not repeat even at a fixed count and runs on one thread (place.tcl).
 set thread_count 10
 
 # SRAM views
