@@ -387,21 +387,33 @@ before run top-route-5.
        commit gives: clean-3's tree stage read setup +0.205 ns at ss where
        release-2's read -0.067 ns.
      - medium
-     - Cause found in part, remedy tried, not applied. In 116 more runs of
-       the top's synthesis on the same inputs, about one in ten gave
-       another netlist, with or without the synthesis tool's thread limit,
-       single-threaded elaboration or fixed addresses: the order of the
-       module's connections that reaches ``insbuf`` varies, and ``insbuf``
-       numbers the buffers of the tied nets in that order. What makes the
-       order vary was not found. Naming each such buffer after the net it
-       drives (``rename -wire``) gave one netlist in 20 of 20 runs; it is
-       not applied, since run release-3 was under way on the committed
-       synthesis and the renamed netlist is another one. Run release-3
-       also showed that top placement does not repeat on 10 threads: with
-       its netlist, floorplan and stamps equal to clean-3's, the initial
-       placement parts at its first iteration, so the comment in the top's
-       settings that pinned threads make a run repeat exactly is wrong for
-       placement. Each run record says which stages a run took from an
-       earlier build, and the record check compares each clean run with
-       the last recorded one
-     - open (runs/2026-12-26-release-3.rst)
+     - Causes found and remedies applied in commits c78c809 and a6567da.
+       Synthesis: in 116 more runs of the top's synthesis on the same
+       inputs, about one in ten gave another netlist, with or without the
+       synthesis tool's thread limit, single-threaded elaboration or fixed
+       addresses; ``insbuf`` numbers the buffers of the tied nets in the
+       order in which the module's connections reach it, and that order
+       varies. Each such buffer is now named after the net it drives
+       (``rename -wire``, 216 buffers): 20 of 20 probe runs and the two
+       top syntheses of run repeat-1 and its trial gave one netlist.
+       Placement: the read capture cells and the SRAM capture registers
+       were sorted by their database handles, which follow memory
+       addresses, so the capture cells went into other rows of their
+       channels and the global placer started from other fixed cells
+       (8,205 against 8,202 dummy instances from the same inputs). They are
+       sorted by name now, and global placement runs on one thread; three
+       placements of the same inputs then gave one database, and two clock
+       tree stages, two route stages and two first ECO rounds, each pair on
+       10 threads, one database each (run repeat-1 and its trial). A moving count was traced as well: a
+       diode that antenna repair puts on the ``smp_rst_n`` tree is a pin
+       without fanout under the port's ``set_max_delay -from``, so it ends
+       a timed and excepted path. Run release-3 had one
+       (``ANTENNA_2979``), run closure-1 none, which made the 323 to 324;
+       with a repeating layout the count repeats too. The partition's
+       netlist was the same in every build folder kept on this machine, and
+       its synthesis inserts no such buffer
+     - open: run repeat-1 and its trials repeated the top from synthesis
+       through the first ECO round, byte for byte
+       (runs/2026-12-27-repeat-1.rst); a second ``make signoff`` from an
+       empty build folder that gives run repeat-1's recorded figures would
+       close it, and was not run

@@ -587,3 +587,13 @@ router's total. Area is the placed standard-cell area with taps.
      - 0
      - 346,010 (sign-off's cell area)
      - 2026-12-26-release-3.rst
+   * - repeat-1
+     - ``tsq_top``
+     - ``make signoff`` on a clean clone of a6567da (G7 remedies) with release-3's partition build; top synthesis, placement, clock tree and route repeated byte for byte in trials beside it; first ECO round's router restarted in the same session after DRT-1231 kept 1,172 markers, stopped; again at 6a1f9d9 (round restarted in a new session) on the same build: rounds 1 to 3 routed clean, setup -0.295 ns at ss after round 2 (a detoured repeater chain to a clock gate's enable), round 4 stopped on a clock net over the antenna limit; no sign-off run
+     - -0.295 (ECO round 3, extracted)
+     - -0.460
+     - +0.053 (ff, ECO round 3)
+     - 0
+     - 0 in each ECO round
+     - not read
+     - 2026-12-27-repeat-1.rst

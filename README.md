@@ -16,9 +16,11 @@ drawn by the finish stage's picture step, with the four partitions along the
 south edge and the eight SRAMs above them. The dense patch between the two
 SRAMs of the lowest row is the sequencer slot.
 
-**Status: tsq_event and tsq_top judged SIGNOFF PASS by the sign-off
-command on run release-3, a clean run from an empty build folder; in
-`make signoff` itself the top failed on the record check alone.** Run
+**Status: release 1.1 is run release-3's, in which the sign-off command
+judged tsq_event and tsq_top SIGNOFF PASS on a clean run from an empty
+build folder (in `make signoff` itself the top failed on the record check
+alone). The head's repeatable top flow has not reached sign-off: in run
+repeat-1 it stopped in the ECO stage with setup missed.** Run
 release-3 took a clean checkout of commit f1725d7 through `make signoff`
 in one uninterrupted run of 4 hours 27 minutes, from an empty build
 folder and an empty home directory (runs/2026-12-26-release-3.rst). The
@@ -38,15 +40,23 @@ the same build, `make handoff` wrote the hand-off folder (43 files) and
 checks, tsq_top 30, its record among them). signoff/pending is empty.
 Release 1.1 (doc/release.rst) is cut from this run at commit 37ce3e6.
 
-Two weaknesses stay open in the design review (G7): top synthesis gives a
-different, equivalent netlist in about one run in ten (the order in which
-`insbuf` numbers the buffers of tied nets varies), and top placement on 10
-threads does not repeat exactly either, so a second clean run may route a
-different layout and move a recorded figure. A remedy for the first was
-tried in the synthesis alone and is not applied. The ECO stage's closing
-incremental global route names no report file, so the tool writes its
-congestion markers into files named after an object's address in the
-checkout's root (run release-3 left two, untracked).
+Since release 1.1 the top's flow has been made repeatable (design review
+G7, still open): synthesis names the tie buffers after the nets they drive,
+placement takes the read capture cells in name order and places on one
+thread, and in run repeat-1 and its trials the top's synthesis, placement,
+clock tree, route and first ECO round came out byte for byte the same
+twice (runs/2026-12-27-repeat-1.rst). An ECO round whose detailed router
+stops on a pin without an access point now starts again in a new session.
+That repeatable layout is not signed off: after the second ECO round the
+top missed setup by 0.295 ns at ss, on a detoured repeater chain to a clock
+gate's enable, and the fourth round stopped on a clock net left over the
+antenna limit, so `make signoff` of commit 6a1f9d9 ends in the ECO stage.
+Release 1.1 and the figures below are run release-3's, made before these
+changes; `make signoff` at the head does not rebuild them. The tool still
+writes congestion markers into files named after an object's address in
+the checkout's root (five in run repeat-1, untracked): naming a report file
+for the ECO stage's diode round did not stop them, and what writes them was
+not found.
 
 Earlier runs: run release-1, the clean run of release 1.0 at commit
 03c64d3, judged the top SIGNOFF FAIL on hold at ff (-0.027 ns) and 38 slew
@@ -114,8 +124,8 @@ under `$PDK_ROOT`.
 | `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check and the self-tests of those checks |
 
 The test command is `make ci`, which `.ci/run` calls; the landing test
-of commit f1725d7 took 8 minutes on a clean clone with an empty home
-directory. `make signoff` from an empty build folder took 4 hours 27
+of commit 6a1f9d9 took 9 minutes on a clean clone with an empty home
+directory, on five cores beside a flow run. `make signoff` from an empty build folder took 4 hours 27
 minutes in run release-3 (runs/2026-12-26-release-3.rst), on 4 threads for
 the partition and 10 for the top, as the settings pin them: the partition
 49 minutes, the top's route 83 and its four ECO rounds 17, 61, 2.8 and 2.8
