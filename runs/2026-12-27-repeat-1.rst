@@ -180,9 +180,16 @@ select leaves the middle of band A at about (1,058, 699) um through a chain
 of eight repeaters (``wire27256`` to ``wire27263``, 2.5 ns) that runs north
 to y = 1,039 um and back south to y = 783 um, and the gate's clock, behind six
 padding buffers of the tree stage, still arrives 1.45 ns before the
-launching register's. The
-second round's repair had read that path met on placement estimates. Nothing
-was changed for it in this session.
+launching register's. The gate's enable net runs from the ``o21ai`` at
+(1,058, 699) um to the gate's ``GATE`` pin at (1,330, 664) um, 307 um
+apart, but its repeaters stand at y = 745, 873, 998, 1,039, 1,039, 1,012,
+898 and 783 um, about 1,100 um from cell to cell; no macro lies between the
+two ends. The
+repeaters carry the placement stage's repair names, and that stage's
+legalization moved cells by up to 216 um (run release-3's by up to 217);
+whether it pushed these repeaters north out of the crowded middle of band A
+was not read. The second round's repair had read the path met on placement
+estimates. Nothing was changed for it in this session.
 
 The antenna rounds of the ECO stage take diodes back off clock nets, so a
 clock net over the antenna limit stays over it, and the fourth round stops.
