@@ -60,9 +60,11 @@ foreach cell $capture_placed {
 # Timing-driven placement repairs as it goes and places those buffers with the logic. At 0.5 the slot's
 # bins filled to half, and at 0.45 the detailed router's first pass left 44,600 markers; 0.38 spreads the
 # logic over the whole width of row 1 and left 41,000.
-# Global placement on 10 threads did not repeat: from the same netlist, floorplan and grid, two runs
-# parted at the first iteration of the initial placement. It runs on one thread, and the rest of the
-# stage on the top's pinned count.
+# Global placement runs on one thread, and the rest of the stage on the top's pinned count. Two runs
+# from the same netlist, floorplan and grid had parted at the first iteration of the initial placement;
+# the cause was the order of the read capture cells above (settings.tcl). With that order fixed, two
+# placements on 10 threads gave the same database as three on one thread (run repeat-1), and one thread
+# costs no time: the stage took 247 s, against 244 s on 10 threads.
 set_thread_count 1
 global_placement -density 0.38 -timing_driven
 set_thread_count $::thread_count

@@ -3,8 +3,8 @@
 # The top routes on met5 as well, which the partitions leave free.
 set max_routing_layer met5
 
-# The top's stages run on 10 threads, pinned because a step's result can depend on its thread count.
-# Global placement did not repeat even at a fixed count and runs on one thread (place.tcl).
+# The top's stages run on 10 threads, pinned because a step's result can depend on its thread count;
+# global placement runs on one (place.tcl).
 set thread_count 10
 
 # SRAM views
