@@ -402,9 +402,11 @@ before run top-route-5.
        channels and the global placer started from other fixed cells
        (8,205 against 8,202 dummy instances from the same inputs). They are
        sorted by name now, and global placement runs on one thread; three
-       placements of the same inputs then gave one database, and two clock
-       tree stages, two route stages and two first ECO rounds, each pair on
-       10 threads, one database each (run repeat-1 and its trial). A moving count was traced as well: a
+       placements of the same inputs then gave one database, and two more
+       with global placement on 10 threads the same one, so the order was
+       the whole cause. Two clock tree stages, two route stages and two
+       first ECO rounds, each pair on 10 threads, gave one database each
+       (run repeat-1 and its trial). A moving count was traced as well: a
        diode that antenna repair puts on the ``smp_rst_n`` tree is a pin
        without fanout under the port's ``set_max_delay -from``, so it ends
        a timed and excepted path. Run release-3 had one

@@ -39,8 +39,13 @@ Remedies under test
   grid (trials repeat-1b and repeat-1c) read 8,205 and 8,202 dummy
   instances and different fixed area before the placer's first iteration,
   and parted at it. Commit a6567da sorts them by name; global placement
-  runs on one thread since c78c809. Whether placement on 10 threads
-  repeats with the fixed order was not tried.
+  runs on one thread since c78c809. After the run, two trials of the
+  placement stage with global placement on 10 threads (a local edit of
+  the trial clones, not committed) gave the database of the one-thread
+  placements (MD5 2e50eb53) in 267 s and 258 s: the order was the whole
+  cause. The one thread stays, since it costs no time; commit 2984ce1
+  words the comments so (a comment change, which starts the top's stages
+  again in a build of an earlier commit).
 - The ECO stage's diode round names its congestion report (c78c809). This
   did not stop the stray files: the run left five files named after an
   object's address (``_18375ede34560000_p_odb__dbInst`` and others) in the
@@ -62,9 +67,11 @@ Repeat checks
      - run and trial repeat-1b
      - identical netlists (MD5 72b2074a)
    * - placement
-     - run and trials repeat-1b and repeat-1c, commit a6567da
-     - three identical databases (MD5 2e50eb53); the stage took 247 s,
-       245 s and 248 s, against 244 s on 10 threads in run release-3
+     - run and trials repeat-1b and repeat-1c, commit a6567da; then the
+       two trials again with global placement on 10 threads
+     - five identical databases (MD5 2e50eb53); the stage took 247 s,
+       245 s and 248 s on one thread, 267 s and 258 s on 10 (those two
+       side by side), against 244 s on 10 threads in run release-3
    * - clock tree
      - run and trial repeat-1b
      - identical databases (MD5 83caea81 after the stage, 15634460 after
@@ -214,8 +221,6 @@ What went unchecked
   first round was.
 - The global-route databases differ as files while their DEF, guides and
   access points are equal; what else they hold was not read.
-- Whether global placement on 10 threads repeats with the capture cells in
-  name order was not tried.
 
 The landing test of commit 6a1f9d9 passed (rc 0 in 533 s, on a clean clone
 with an empty home directory, pinned to five cores beside the run).

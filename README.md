@@ -50,7 +50,8 @@ stops on a pin without an access point now starts again in a new session.
 That repeatable layout is not signed off: after the second ECO round the
 top missed setup by 0.295 ns at ss, on a detoured repeater chain to a clock
 gate's enable, and the fourth round stopped on a clock net left over the
-antenna limit, so `make signoff` of commit 6a1f9d9 ends in the ECO stage.
+antenna limit, so `make signoff` of the head's flow ends in the ECO stage
+(run repeat-1 at commit 6a1f9d9; later commits change comments and records).
 Release 1.1 and the figures below are run release-3's, made before these
 changes; `make signoff` at the head does not rebuild them. The tool still
 writes congestion markers into files named after an object's address in
