@@ -192,11 +192,19 @@ launching register's. The gate's enable net runs from the ``o21ai`` at
 apart, but its repeaters stand at y = 745, 873, 998, 1,039, 1,039, 1,012,
 898 and 783 um, about 1,100 um from cell to cell; no macro lies between the
 two ends. The
-repeaters carry the placement stage's repair names, and that stage's
-legalization moved cells by up to 216 um (run release-3's by up to 217);
-whether it pushed these repeaters north out of the crowded middle of band A
-was not read. The second round's repair had read the path met on placement
-estimates. Nothing was changed for it in this session.
+repeaters are the route stage's: they are in neither the placement nor the
+clock tree database of the run, and first in its global-route checkpoint,
+at the places where they stay. That stage repairs slew and setup on
+global-route parasitics right after the global route, so its repeaters
+follow the net's global route, and that route went round the crowded middle
+of band A. The ECO stage's detour check (a wire over twice its pins' half
+perimeter plus 100 um) reads each repeater's net alone, and none of the
+nine nets of the chain was on any round's detour list, so the enable was
+never routed again. (A placement
+trial with its positions printed after global placement, repair and
+legalization showed the repeaters absent there too.) The second round's
+repair had read the path met on placement estimates. Nothing was changed
+for it in this session.
 
 The antenna rounds of the ECO stage take diodes back off clock nets, so a
 clock net over the antenna limit stays over it, and the fourth round stops.
