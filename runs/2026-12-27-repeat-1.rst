@@ -210,9 +210,10 @@ The antenna rounds of the ECO stage take diodes back off clock nets, so a
 clock net over the antenna limit stays over it, and the fourth round stops.
 The net ``clknet_4_13__leaf_clock_top_branch_regs`` was not among the
 five nets that the route stage left over the limit; it is first reported
-after the first ECO round, whose log does not name it among the nets that
-it split or routed again. Why it went over was not read, and nothing was
-changed for it in this session.
+after the first ECO round, and its wire in that round's result differs
+from the route stage's (the round reports 44 clock wires changed, and its
+log names this net nowhere). Why the round changed this wire was not read,
+and nothing was changed for it in this session.
 
 Neither issue is in signoff/pending: no sign-off run judged this layout.
 
