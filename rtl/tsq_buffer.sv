@@ -40,8 +40,9 @@ module tsq_buffer
   logic [1:0] store_count;
   logic [1:0] drop_count;
 
-  assign first_write = (store0 | store1) & room_one;
-  assign second_write = store0 & store1 & room_two;
+  // The pair in stage 5 when CLEAR acts falls before it, so its stores are not written and its drops are cleared.
+  assign first_write = (store0 | store1) & room_one & ~clear;
+  assign second_write = store0 & store1 & room_two & ~clear;
   assign write_count = {second_write, first_write & ~second_write};
   assign store_count = {store0 & store1, store0 ^ store1};
   assign drop_count = store_count - write_count;
@@ -184,9 +185,8 @@ module tsq_buffer
   assign even_address_next = write_index_next[INDEX_WIDTH-1:1] + SRAM_ADDR_WIDTH'(write_index_next[0]);
 
   // readable leaves out the entries registered at this edge, so a read is registered two edges after its write.
-  // CLEAR moves the read index to the entries registered so far, so the pair written at the same edge is kept.
   assign read_index_next = clear ? write_index : read_index + INDEX_WIDTH'(read_issue);
-  assign count_next = clear ? (INDEX_WIDTH + 1)'(write_count) : count + (INDEX_WIDTH + 1)'(write_count) - (INDEX_WIDTH + 1)'(read_issue);
+  assign count_next = clear ? '0 : count + (INDEX_WIDTH + 1)'(write_count) - (INDEX_WIDTH + 1)'(read_issue);
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -209,7 +209,6 @@ module tsq_buffer
   end
 
   // Drops and overflow
-  // The pair in stage 5 when CLEAR acts counts as stored after it.
   logic [32:0] drops_sum;
 
   assign drops_sum = {1'b0, drops} + 33'(drop_count);
@@ -219,8 +218,8 @@ module tsq_buffer
       drops <= '0;
       overflow <= 1'b0;
     end else if (clear) begin
-      drops <= {30'd0, drop_count};
-      overflow <= |drop_count;
+      drops <= '0;
+      overflow <= 1'b0;
     end else begin
       drops <= drops_sum[32] ? '1 : drops_sum[31:0];
       overflow <= overflow | (|drop_count);

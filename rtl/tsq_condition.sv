@@ -4,7 +4,9 @@
 // bits and flags that its masks select, optionally inverted. The flags come from
 // the timers and counters inside the loop, so here we reduce only the events and
 // arm_in bits, apply the invert bit and register one term per condition, level and
-// sample. The sequencer joins each term with the flags in one AND-OR step.
+// sample. The sequencer joins each term with the flags in one AND-OR step. The flag
+// fields of A_OTHER and B_OTHER are registered beside the terms, so that a pair reads
+// each condition's fields in stage 5 from the same value as its term in stage 4.
 module tsq_condition
   import tsq_pkg::*;
 (
@@ -24,6 +26,8 @@ module tsq_condition
   // Stage-4 registers, indexed by sample and level
   output logic [1:0][LEVELS-1:0] term_a,
   output logic [1:0][LEVELS-1:0] term_b,
+  output logic [LEVELS-1:0][FLAGS+1:0] flag_config_a,
+  output logic [LEVELS-1:0][FLAGS+1:0] flag_config_b,
   output logic start,
   output logic [CHANNELS-1:0] data0,
   output logic [CHANNELS-1:0] data1
@@ -38,6 +42,8 @@ module tsq_condition
   logic [LEVELS-1:0] mode_all_b;
   logic [LEVELS-1:0] invert_a;
   logic [LEVELS-1:0] invert_b;
+  logic [LEVELS-1:0][FLAGS+1:0] next_flag_config_a;
+  logic [LEVELS-1:0][FLAGS+1:0] next_flag_config_b;
 
   // ANY or ALL over the selected events and arm_in bits, then invert
   function automatic logic event_term(
@@ -75,6 +81,8 @@ module tsq_condition
       mode_all_b[l] = level_config[l].condition_b.mode_all;
       invert_a[l] = level_config[l].condition_a.invert;
       invert_b[l] = level_config[l].condition_b.invert;
+      next_flag_config_a[l] = {invert_a[l], mode_all_a[l], level_config[l].condition_a.flag_mask};
+      next_flag_config_b[l] = {invert_b[l], mode_all_b[l], level_config[l].condition_b.flag_mask};
     end
   end
 
@@ -92,10 +100,14 @@ module tsq_condition
     if (!smp_rst_n) begin
       term_a <= '0;
       term_b <= '0;
+      flag_config_a <= '0;
+      flag_config_b <= '0;
       start <= 1'b0;
     end else begin
       term_a <= next_term_a;
       term_b <= next_term_b;
+      flag_config_a <= next_flag_config_a;
+      flag_config_b <= next_flag_config_b;
       start <= start_in;
     end
   end

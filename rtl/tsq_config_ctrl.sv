@@ -120,10 +120,10 @@ module tsq_config_ctrl
   assign cfg_wdata = reg_write_data;
 
   // Read data
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      access_read_data <= '0;
-    end else if (done & ~cfg_we) begin
+  // No reset: hclk may still take this register on an acknowledge that returns after smp_rst_n asserts, so the
+  // sample reset must neither clear it nor change it at an hclk edge.
+  always_ff @(posedge smp_clk) begin
+    if (done & ~cfg_we) begin
       access_read_data <= partition_area ? cfg_rdata[partition] : reg_read_data;
     end
   end

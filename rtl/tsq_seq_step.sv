@@ -1,4 +1,5 @@
-// One sample's branch decision at the level that a one-hot vector selects
+// One sample's branch decision at the level that a one-hot vector selects.
+// The flag fields of each condition come as {invert, mode_all, flag_mask} from the stage-4 registers.
 module tsq_seq_step
   import tsq_pkg::*;
 (
@@ -6,6 +7,8 @@ module tsq_seq_step
   input  logic [LEVELS-1:0] level,
   input  logic [LEVELS-1:0] term_a,
   input  logic [LEVELS-1:0] term_b,
+  input  logic [LEVELS-1:0][FLAGS+1:0] flag_config_a,
+  input  logic [LEVELS-1:0][FLAGS+1:0] flag_config_b,
   input  logic occur_match,
   input  logic [FLAGS-1:0] flags,
 
@@ -77,12 +80,12 @@ module tsq_seq_step
     count_on = '0;
     clear_on = '0;
     for (int l = 0; l < LEVELS; l++) begin
-      flag_mask_a |= level[l] ? level_config[l].condition_a.flag_mask : '0;
-      flag_mask_b |= level[l] ? level_config[l].condition_b.flag_mask : '0;
-      mode_all_a |= level[l] & level_config[l].condition_a.mode_all;
-      mode_all_b |= level[l] & level_config[l].condition_b.mode_all;
-      invert_a |= level[l] & level_config[l].condition_a.invert;
-      invert_b |= level[l] & level_config[l].condition_b.invert;
+      flag_mask_a |= level[l] ? flag_config_a[l][FLAGS-1:0] : '0;
+      flag_mask_b |= level[l] ? flag_config_b[l][FLAGS-1:0] : '0;
+      mode_all_a |= level[l] & flag_config_a[l][FLAGS];
+      mode_all_b |= level[l] & flag_config_b[l][FLAGS];
+      invert_a |= level[l] & flag_config_a[l][FLAGS+1];
+      invert_b |= level[l] & flag_config_b[l][FLAGS+1];
       store_mode |= level[l] ? level_config[l].store : '0;
       level_on[0] |= level[l] ? LEVELS'(1) << level_config[l].branch_a.goto_level : '0;
       level_on[1] |= level[l] ? LEVELS'(1) << level_config[l].branch_b.goto_level : '0;

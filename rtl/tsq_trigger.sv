@@ -59,6 +59,8 @@ module tsq_trigger
   // Stage 4
   logic [1:0][LEVELS-1:0] stage4_term_a;
   logic [1:0][LEVELS-1:0] stage4_term_b;
+  logic [LEVELS-1:0][FLAGS+1:0] stage4_flag_config_a;
+  logic [LEVELS-1:0][FLAGS+1:0] stage4_flag_config_b;
   logic stage4_start;
   logic [CHANNELS-1:0] stage4_data0;
   logic [CHANNELS-1:0] stage4_data1;
@@ -104,6 +106,8 @@ module tsq_trigger
     .data1_in(stage3_data1),
     .term_a(stage4_term_a),
     .term_b(stage4_term_b),
+    .flag_config_a(stage4_flag_config_a),
+    .flag_config_b(stage4_flag_config_b),
     .start(stage4_start),
     .data0(stage4_data0),
     .data1(stage4_data1)
@@ -121,6 +125,8 @@ module tsq_trigger
     .start_next(stage3_start),
     .term_a(stage4_term_a),
     .term_b(stage4_term_b),
+    .flag_config_a(stage4_flag_config_a),
+    .flag_config_b(stage4_flag_config_b),
     .start(stage4_start),
     .data0_in(stage4_data0),
     .data1_in(stage4_data1),

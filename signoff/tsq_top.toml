@@ -93,7 +93,7 @@ reason = "address, direction and write data are held in hclk from before the req
 scheme = "qualified"
 from = ["u_config_ctrl.access_read_data[*]_reg"]
 to = ["u_ahb.hrdata[*]_reg"]
-reason = "the read data is held in the sample domain from before the acknowledge toggles, and hclk takes it only on the synchronised acknowledge"
+reason = "the read data register has no reset, so it is held in the sample domain from before the acknowledge toggles until the next read, also while the sample reset is asserted, and hclk takes it only on the synchronised acknowledge"
 
 [[crossing]]
 scheme = "static"
