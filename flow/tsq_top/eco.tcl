@@ -768,9 +768,12 @@ route_in_place
 route_markers_again
 
 # Antennas
-# Diodes that the repair puts on a clock net are taken out again before the route, so that the clock nets
-# stay as routed. Their nets stay in the antenna count. Clock nets that the balance changed, and detoured
-# ones, are routed again anyway, and keep their diodes.
+# Diodes that repair_antennas puts on a clock net are taken out again before the route, so that the clock
+# nets stay as routed. Their nets stay in the antenna count. Clock nets that the balance changed, and
+# detoured ones, are routed again anyway, and keep their diodes. The rounds' own diodes stay on every net,
+# since their nets lose their wires in any case: in run repeat-1 the first round's router moved the wire of
+# clknet_4_13__leaf_clock_top_branch_regs as it routed the nets round it, the net came out over the antenna
+# limit, its diode was taken out in each round, and the fourth round stopped on it.
 #
 # repair_antennas stopped the stage with a segmentation fault in its diode placement (setDiodeLoc, in
 # dbInst::getBBox) on a database with split clock nets (trial top-route-8f), on one net that a clock
@@ -843,7 +846,7 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $re
       continue
     }
     set net [[$inst findITerm DIODE] getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]] && ![dict exists $rerouted_clock_nets [$net getName]]
+    if {!$own_diodes && $net ne "NULL" && [dict exists $clock_nets [$net getName]] && ![dict exists $rerouted_clock_nets [$net getName]]
         && ![string match *_pad${balance_pass}_* [$net getName]]} {
       odb::dbInst_destroy $inst
       incr clock_diodes

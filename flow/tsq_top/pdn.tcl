@@ -10,9 +10,9 @@ connect_supplies
 set_voltage_domain -name Core -power VPWR -ground VGND
 
 # Top grid
-# met4 straps pair up every 27.6 um like the partitions' own, and met5 straps every 27.2 um (8 met5 tracks).
-# The met5 straps are the block's supply pins. The chip reaches them, and the met4 straps, only at the
-# block's edges.
+# met4 straps pair up every 27.6 um, half the partition's pitch of 55.2 um, and met5 straps every 27.2 um
+# (8 met5 tracks). The met5 straps are the block's supply pins. The chip reaches them, and the met4 straps,
+# only at the block's edges.
 define_pdn_grid -name top -voltage_domains Core -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.6 -offset 13.8

@@ -39,6 +39,65 @@ check_placement -verbose
 # The antenna repair on global routes destroys the wires of every net that it checks, the H-tree's too.
 draw_htree
 
+# Nets detoured by the global router
+# The repair below buffers a long net along its global route, and where that route goes far round the
+# crowded middle of band A the repeaters stay out there. In run repeat-1 the enable of clock gate
+# u_regs.g_level[5].g_word[3].u_gate, 307 um between its pins, ran through eight such repeaters over about
+# 1,100 um to the north and back and missed setup by 0.295 ns at ss after the ECO stage, whose detour list
+# judges each of the nine short nets alone. So signal nets whose guides are over twice their pins' half
+# perimeter plus 100 um are held through the repair. They reach the ECO stage as single nets, which its
+# first round routes again, and its later rounds repair on extracted parasitics.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set held_nets {}
+set held_rows {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWireType] eq "FIXED" || [$net isDoNotTouch]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set box_um [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+
+  # A guide covers a run of gcells on one layer, so its length less its width is the wire along it.
+  set length 0
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    incr length [expr {abs([$rect dx] - [$rect dy])}]
+  }
+  set length_um [expr {double($length) / $dbu}]
+  if {$length_um > 2.0 * $box_um + 100.0} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    lappend held_rows [format "%s %.0f %.0f" [$net getName] $box_um $length_um]
+  }
+}
+set channel [open $report_dir/route_held_nets.txt w]
+puts $channel "# net half_perimeter_um guide_um"
+puts $channel [join $held_rows \n]
+close $channel
+puts "route: [llength $held_nets] detoured signal nets held through the repair"
+
 # Repair with global-route parasitics
 # Delay cells serve hold repair only, as in the tree stage.
 estimate_parasitics -global_routing
@@ -49,6 +108,9 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt -allow_congestion
