@@ -384,8 +384,9 @@ Test
 Every flip-flop is on one of twelve scan chains, and every chain stays in one
 clock domain and one level. While ``test_mode`` is 0, ``scan_out[7:0]`` are
 held at 0, and ``scan_out[11:8]`` follow the last flip-flops of the top's
-chains. ``test_mode`` also opens every clock gate and bypasses both reset
-synchronizers, so the chip's test controller owns the resets while it is 1.
+chains. ``test_mode`` also opens every clock gate and bypasses the sample
+domain's reset synchronizer, so the chip's test controller owns the resets
+while it is 1.
 
 .. list-table:: Scan chains, final netlists of release-1
    :header-rows: 1

@@ -117,11 +117,12 @@ A pair is taken from ``smp_d0`` and ``smp_d1`` at every rising edge of
 
 ``drn_valid`` rises when the output register holds an entry and stays high
 until the entry is taken (``drn_valid`` and ``drn_ready`` high at a rising
-edge). ``drn_data`` is stable while ``drn_valid`` is high and not taken. Entries
-come out in the order in which they were stored, each exactly once. With
-``drn_ready`` held high and entries stored, one entry is delivered per cycle.
-``drn_ready`` may change in any cycle, and may be high while ``drn_valid`` is
-low. ``smp_rst_n`` drops ``drn_valid`` at once.
+edge). ``drn_valid`` never waits for ``drn_ready``. ``drn_data`` is stable
+while ``drn_valid`` is high and not taken. Entries come out in the order in
+which they were stored, each exactly once. With ``drn_ready`` held high and
+entries stored, one entry is delivered per cycle. ``drn_ready`` may change in
+any cycle, and may be high while ``drn_valid`` is low. ``smp_rst_n`` drops
+``drn_valid`` at once.
 
 AHB-Lite slave
 --------------
@@ -129,10 +130,11 @@ AHB-Lite slave
 The slave supports single 32-bit transfers. A transfer starts when ``hsel``,
 ``htrans[1]`` and ``hready`` are high at a rising edge of ``hclk``.
 ``haddr[1:0]`` are ignored. Each transfer waits, with ``hreadyout`` low, while
-it crosses to the sample domain and back, which takes about 10 ``hclk`` cycles;
-a partition access takes 4 ``smp_clk`` cycles more. The response is OKAY,
-except for these cases, which get the two-cycle ERROR response (``hresp`` high
-with ``hreadyout`` low, then ``hresp`` and ``hreadyout`` high):
+it crosses to the sample domain and back. At the rated clocks it waits at most
+8 ``hclk`` cycles for a top register and at most 10 for a partition register,
+and up to 2 more for the first transfer after ``hresetn`` rises. The response
+is OKAY, except for these cases, which get the two-cycle ERROR response
+(``hresp`` high with ``hreadyout`` low, then ``hresp`` and ``hreadyout`` high):
 
 * ``hsize`` other than word (2);
 * any transfer that starts while the ``hclk`` side's copy of the sample reset
@@ -173,7 +175,7 @@ and reserved bits read 0. Every register resets to 0 with ``smp_rst_n``.
    * - 0x00C
      - ``TRIG_TS``
      - R
-     - timestamp of the first trigger of the run
+     - timestamp of the first trigger of the run, 0 until then
    * - 0x010, 0x014
      - ``TIMER0_LIMIT``, ``TIMER1_LIMIT``
      - RW
@@ -185,7 +187,8 @@ and reserved bits read 0. Every register resets to 0 with ``smp_rst_n``.
    * - 0x100 + 0x20 L
      - ``A_WORD``
      - RW
-     - [23:0] word events selected by condition A of level L
+     - [23:0] word events selected by condition A of level L. Bits at or above
+       ``WORD_UNITS`` read 0 and ignore writes.
    * - 0x104 + 0x20 L
      - ``A_OTHER``
      - RW
@@ -223,9 +226,10 @@ and reserved bits read 0. Every register resets to 0 with ``smp_rst_n``.
      - RW
      - see the partition register map
 
-``START`` and ``STOP`` written together start a run. A write to ``CTRL`` with
-``START`` set while ``SYNC_START`` is set (in the same write or before) drives
-the start pulse on ``trig_out[0]`` in the following cycle.
+``START`` and ``STOP`` written together act as ``START`` alone. A write to
+``CTRL`` with ``START`` set drives the start pulse on ``trig_out[0]`` in the
+following cycle when the same write sets ``SYNC_START``, and starts the run
+locally when it clears it.
 
 Partition register map
 ----------------------
@@ -268,10 +272,12 @@ Requests that meet
 
 AHB access during a run
   Allowed. A configuration write takes effect at the rising edge after the
-  sample side performs it. Pairs in stages 3 to 5 at that edge may use the old
-  value in some stages and the new one in others, so the order between a write
-  and the pairs within 3 cycles of it is free. Every pair later is evaluated
-  wholly with the new value. A register is never seen half-written.
+  sample side performs it. Each pair in stages 3 to 5 at that edge uses each
+  register wholly old or wholly new, except that a ``CTRL`` write may reach the
+  three uses of ``SYNC_START`` (start input, conditions, ``trig_out[0]``) at
+  different pairs. The order between a write and the pairs within 3 cycles of
+  it is therefore free. Every pair later is evaluated wholly with the new
+  value. A register is never seen half-written.
 
 Write to the current level's configuration
   Same rule. The sequencer never sees a mix of two values of one register.

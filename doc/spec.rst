@@ -259,8 +259,7 @@ names the register at the end of the cycle.
      - the entry can be read (read issue registered)
 
 So ``trig_out`` moves 6 cycles after the pair was on the pins, within the
-specification's bound of 7. One more register may be added on this path where
-placed timing needs it, and no more.
+specification's bound of 7.
 
 The stage-5 loop holds only AND-OR selections of precomputed bits. Stage 4
 evaluates the event and ``arm_in`` part of both conditions of all eight
@@ -316,11 +315,11 @@ Drain
 
 The drain reads one entry per cycle, alternating banks. From read issue to the
 output register the loop is four cycles (issue, SRAM read, capture, queue), so
-the output queue has four entries, and a read is issued only when the count of
-queued entries plus reads in flight is below four. ``drn_ready`` drives the
-output register's load enable directly, without a register, because a
-registered ready loses an entry when a stall starts and repeats one when it
-ends. With ``drn_ready`` held high the drain delivers one entry per cycle.
+the output queue has four entries, the output register among them, and a read
+is issued only when the count of queued entries plus reads in flight is below
+four. ``drn_ready`` drives the output register's load enable directly,
+without a register, because a registered ready loses an entry when a stall
+starts and repeats one when it ends. With ``drn_ready`` held high the drain delivers one entry per cycle.
 
 Configuration and crossings
 ---------------------------
@@ -375,10 +374,11 @@ Resets
    * - ``smp_rst_n``
      - 8 cycles of ``hclk`` (160 ns), with both clocks running
      - clears the sample domain and the partitions: configuration, sequencer,
-       buffer pointers, drain (``drn_valid`` falls at once). The ``hclk``
-       side answers ERROR from about 3 ``hclk`` cycles after the assertion
-       until about 3 ``hclk`` cycles after the sample domain leaves reset,
-       and ends a waiting access with ERROR.
+       buffer pointers, drain (``drn_valid`` falls at once). The sample
+       domain leaves reset two ``smp_clk`` edges after ``smp_rst_n`` rises.
+       The ``hclk`` side answers ERROR from 2 to 3 ``hclk`` cycles after the
+       assertion until 2 to 3 ``hclk`` cycles after the sample domain leaves
+       reset, and ends a waiting access with ERROR.
    * - ``hresetn``
      - 8 cycles of ``hclk`` (160 ns), with both clocks running
      - clears the ``hclk`` domain (``hreadyout`` 1, ``hresp`` OKAY). The
@@ -548,8 +548,8 @@ Scan is full. Every flip-flop is a scan flip-flop and the clock gates take
 ``test_mode`` as test enable. Chains never cross a clock domain or a level
 boundary, and no chain ends on a synchronizer's first stage. In ``shift``
 ``scan_en`` and ``test_mode`` are 1 and both reset pins are held inactive. The
-reset synchronizers pass the pin reset straight through while ``test_mode`` is
-1, so that shifting a 0 through a synchronizer cannot clear the domain.
+sample domain's reset synchronizer passes the pin reset straight through while
+``test_mode`` is 1, so that shifting a 0 through it cannot clear the domain.
 
 .. list-table::
    :header-rows: 1
