@@ -141,6 +141,11 @@ is OKAY, except for these cases, which get the two-cycle ERROR response
   is asserted, answered without waiting;
 * a transfer that is waiting when the copy of the sample reset asserts.
 
+The sample reset neither clears nor changes the read data that the sample side
+returns. A read whose acknowledge is already on its way to ``hclk`` when
+``smp_rst_n`` asserts therefore ends OKAY with the register's value, or with
+ERROR when the copy of the sample reset asserts before the acknowledge arrives.
+
 Reads of unmapped addresses return 0 and writes to them are ignored, both with
 OKAY. ``hrdata`` is 0 except in the last cycle of an OKAY read. A transfer in the
 first cycle after ``hresetn`` rises is accepted and completes normally.
@@ -231,6 +236,12 @@ and reserved bits read 0. Every register resets to 0 with ``smp_rst_n``.
 following cycle when the same write sets ``SYNC_START``, and starts the run
 locally when it clears it.
 
+A write with ``CLEAR`` set discards the stored entries that have not yet been
+read, and ``COUNT``, ``DROPS`` and ``OVERFLOW`` are 0 after it. Entries already
+read into the drain are still delivered. The pair in stage 5 when the
+``CLEAR`` acts falls before it, so its stores are discarded with the other
+unread entries and its drops are cleared.
+
 Partition register map
 ----------------------
 
@@ -280,7 +291,9 @@ AHB access during a run
   value. A register is never seen half-written.
 
 Write to the current level's configuration
-  Same rule. The sequencer never sees a mix of two values of one register.
+  Same rule. The flag mask, mode and invert of ``A_OTHER`` and ``B_OTHER`` are
+  registered in stage 4 beside the condition's event term, so every pair
+  evaluates each condition wholly with the old or wholly with the new value.
 
 Read of a buffer entry right after its write
   An entry is offered to the drain's read no earlier than with a read
@@ -292,9 +305,10 @@ Two samples stored with an odd write index
   address). Order is kept whatever the parity.
 
 FIFO full
-  With room for one entry, sample 0 is stored and sample 1 dropped; with
-  none, both are dropped. ``DROPS`` counts each sample, ``OVERFLOW`` sticks
-  until ``CLEAR``.
+  A sample is dropped only when the FIFO has no room for it. With room for one
+  entry, sample 0 is stored and sample 1 dropped, and with none both are
+  dropped. ``DROPS`` counts each dropped sample, and ``OVERFLOW`` sticks until
+  ``CLEAR``.
 
 FIFO empty
   ``drn_valid`` stays low. An entry stored into an empty FIFO appears on
@@ -302,9 +316,8 @@ FIFO empty
   ``drn_ready`` is high.
 
 Reset of one domain during an access
-  See the specification's reset table. A transfer that waits when the sample
-  reset asserts ends with ERROR. After ``hresetn`` the interrupted write has
-  landed or not, never twice.
+  See the AHB-Lite slave above and the specification's reset table. After
+  ``hresetn`` the interrupted write has landed or not, never twice.
 
 Partition ports (``tsq_event``)
 -------------------------------

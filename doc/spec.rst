@@ -239,7 +239,8 @@ names the register at the end of the cycle.
      - 4
      - top, sequencer slot
      - condition inputs of all 8 levels for both samples, with everything that
-       does not depend on the state precomputed
+       does not depend on the state precomputed, and the flag mask, mode and
+       invert of every ``A_OTHER`` and ``B_OTHER``
    * - 4
      - 5
      - top, sequencer slot
@@ -263,8 +264,12 @@ specification's bound of 7.
 
 The stage-5 loop holds only AND-OR selections of precomputed bits. Stage 4
 evaluates the event and ``arm_in`` part of both conditions of all eight
-levels for both samples, with mode and invert applied. Sample 0 is decided at
-the one-hot level. Sample 1 is decided in parallel for each of the four
+levels for both samples, with mode and invert applied, and registers each
+condition's flag mask, mode and invert beside that term. Stage 5 joins the
+term with the flags under these registered fields, not under the configuration
+registers, so that every pair reads each condition register wholly from one
+value even when a write lands between its stages 4 and 5. Sample 0 is decided
+at the one-hot level. Sample 1 is decided in parallel for each of the four
 outcomes of sample 0 (branch A, branch B, no branch with A met, no branch
 without it), and sample 0's outcome then selects one, because deciding sample
 1 after sample 0 in series misses the cycle by about 4 ns at ss. The
@@ -291,11 +296,14 @@ mostly by partition *j*. Writes use port 0 and reads port 1.
 
 When a pair has two stores they go to entries ``W`` and ``W+1``, which are in
 different banks whatever the parity of the write index ``W``. Sample 0 is
-always written first. When the FIFO has room for only one entry, sample 0 is
-stored and sample 1 is dropped. Each dropped sample increments ``DROPS``
-(saturating at 2^32-1) and sets the sticky ``STATUS.OVERFLOW``. ``CTRL.CLEAR``
-discards the stored entries that have not yet been read, and clears ``DROPS``
-and ``OVERFLOW``. Entries already read into the drain are still delivered.
+always written first. A sample is dropped only when the FIFO has no room for
+it. With room for only one entry, sample 0 is stored and sample 1 is dropped.
+Each dropped sample increments ``DROPS`` (saturating at 2^32-1) and sets the
+sticky ``STATUS.OVERFLOW``. ``CTRL.CLEAR`` discards the stored entries that
+have not yet been read, and ``COUNT``, ``DROPS`` and ``OVERFLOW`` are 0 after
+it. The pair in stage 5 when the ``CLEAR`` acts falls before it. Its stores
+are not written, so they are discarded with the other unread entries, and its
+drops are cleared. Entries already read into the drain are still delivered.
 
 The SRAM registers its inputs on the rising edge and writes and reads on the
 falling edge. An entry whose write was registered at edge *e* is read no
@@ -362,6 +370,13 @@ so the clear reaches the toggle logic no later than a toggle changed by the
 same reset. The held address and data registers are not reset. There are no
 multicycle paths and no false paths inside a clock domain.
 
+The sample side's read data register has no reset either. The sample reset
+neither clears nor changes it, so a read whose acknowledge is already on its
+way to ``hclk`` when ``smp_rst_n`` asserts ends OKAY with the register's value
+if the acknowledge arrives before the ``hclk`` side's copy of the reset, and
+with ERROR otherwise. A read that the sample side has not yet acknowledged
+ends with ERROR.
+
 Resets
 ------
 
@@ -374,11 +389,12 @@ Resets
    * - ``smp_rst_n``
      - 8 cycles of ``hclk`` (160 ns), with both clocks running
      - clears the sample domain and the partitions: configuration, sequencer,
-       buffer pointers, drain (``drn_valid`` falls at once). The sample
-       domain leaves reset two ``smp_clk`` edges after ``smp_rst_n`` rises.
-       The ``hclk`` side answers ERROR from 2 to 3 ``hclk`` cycles after the
-       assertion until 2 to 3 ``hclk`` cycles after the sample domain leaves
-       reset, and ends a waiting access with ERROR.
+       buffer pointers, drain (``drn_valid`` falls at once). The read data
+       register of the crossing keeps its value. The sample domain leaves
+       reset two ``smp_clk`` edges after ``smp_rst_n`` rises. The ``hclk``
+       side answers ERROR from 2 to 3 ``hclk`` cycles after the assertion
+       until 2 to 3 ``hclk`` cycles after the sample domain leaves reset, and
+       ends a waiting access with ERROR.
    * - ``hresetn``
      - 8 cycles of ``hclk`` (160 ns), with both clocks running
      - clears the ``hclk`` domain (``hreadyout`` 1, ``hresp`` OKAY). The
@@ -630,6 +646,25 @@ Changes since the freeze:
        output budget by up to 4.3 ns at ss. With about 4.5 ns of clock
        insertion, no partition flop can reach the west edge inside the 6.1 ns
        budget, and the ports carry nothing in the functional mode.
+   * - The flag mask, mode and invert of ``A_OTHER`` and ``B_OTHER`` are
+       registered in stage 4 beside each condition's event term
+       (``flag_config_a`` and ``flag_config_b`` in ``tsq_condition``), and stage
+       5 reads them from there.
+     - A write to ``B_OTHER`` during a run let one pair store sample 0 under a
+       condition that neither value gives, because stage 5 read the new flag
+       fields against the old stage-4 term. The testbench has a test for it.
+   * - The pair in stage 5 when ``CTRL.CLEAR`` acts is not written, and
+       ``COUNT``, ``DROPS`` and ``OVERFLOW`` are loaded with 0
+       (``tsq_buffer``).
+     - A ``CLEAR`` while the FIFO was full left ``DROPS`` 2 and ``OVERFLOW``
+       set, because that pair's writes were decided on the room before the
+       ``CLEAR`` and kept after it. The testbench has a test for it.
+   * - The sample side's read data register of the crossing
+       (``access_read_data`` in ``tsq_config_ctrl``) has no reset.
+     - A read whose acknowledge was on its way back when ``smp_rst_n``
+       asserted ended OKAY with 0, and the asynchronous clear could reach the
+       ``hrdata`` flip-flops at their sampling edge. The testbench has a test
+       for it.
 
 Outline
 -------
