@@ -141,6 +141,11 @@ is OKAY, except for these cases, which get the two-cycle ERROR response
   is asserted, answered without waiting;
 * a transfer that is waiting when the copy of the sample reset asserts.
 
+The first two have no effect. A transfer of the third kind may have been
+performed on the sample side before ``smp_rst_n`` asserted. The reset then
+clears the register that it wrote, but a ``CTRL`` write with ``START`` and
+``SYNC_START`` set may already have driven the start pulse on ``trig_out[0]``.
+
 The sample reset neither clears nor changes the read data that the sample side
 returns. A read whose acknowledge is already on its way to ``hclk`` when
 ``smp_rst_n`` asserts therefore ends OKAY with the register's value, or with

@@ -327,7 +327,8 @@ the output queue has four entries, the output register among them, and a read
 is issued only when the count of queued entries plus reads in flight is below
 four. ``drn_ready`` drives the output register's load enable directly,
 without a register, because a registered ready loses an entry when a stall
-starts and repeats one when it ends. With ``drn_ready`` held high the drain delivers one entry per cycle.
+starts and repeats one when it ends. With ``drn_ready`` held high the drain
+delivers one entry per cycle.
 
 Configuration and crossings
 ---------------------------
