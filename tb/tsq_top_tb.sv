@@ -235,6 +235,9 @@ module tsq_top_tb;
   bit burst_level = 1'b1;
   sample_t last_sample = '0;
   sample_t fixed_sample = '0;
+  sample_t held_channels = '0;
+  sample_t held_value0 = '0;
+  sample_t held_value1 = '0;
 
   bit sampled_valid = 1'b0;
   bit sampled_ready = 1'b0;
@@ -252,6 +255,13 @@ module tsq_top_tb;
   int first_delivery_edge = -1;
   int last_delivery_edge = -1;
   int delivery_gaps = 0;
+  int trig_pulses = 0;
+
+  // A paused model sees no arm_in and no trig_out and so starts no run. Its entries go to captured instead,
+  // for the test's own checks.
+  bit model_paused = 1'b0;
+  bit capturing = 1'b0;
+  entry_t captured [$];
 
   function automatic sample_t biased_sample(sample_t previous);
     sample_t x;
@@ -349,6 +359,8 @@ module tsq_top_tb;
     if (!request.has_data) begin
       request.d0 = next_sample(last_sample);
       request.d1 = next_sample(request.d0);
+      request.d0 = request.d0 & ~held_channels | held_value0 & held_channels;
+      request.d1 = request.d1 & ~held_channels | held_value1 & held_channels;
     end
     if (request.has_markers) begin
       request.d0[MARKER] = request.marker0;
@@ -366,9 +378,11 @@ module tsq_top_tb;
     drn_ready = next_ready();
     #1;
     reset_seen = smp_reset_since_sample;
-    reference.record_pair(smp_cycle + 1, smp_d0, smp_d1, arm_in);
-    reference.record_trig(smp_cycle, monitors_on ? trig_out : 4'd0);
+    reference.record_pair(smp_cycle + 1, smp_d0, smp_d1, model_paused ? 4'd0 : arm_in);
+    reference.record_trig(smp_cycle, monitors_on && !model_paused ? trig_out : 4'd0);
     if (monitors_on) begin
+      if (trig_out[3:1] != 3'd0)
+        trig_pulses++;
       if (!smp_rst_n) begin
         check(drn_valid == 1'b0, "drn_valid high during smp_rst_n");
         if (reset_edges >= 1)
@@ -392,7 +406,10 @@ module tsq_top_tb;
     smp_cycle = smp_cycle + 1;
     reset_edges = smp_rst_n ? 0 : reset_edges + 1;
     if (monitors_on && sampled_valid && sampled_ready && smp_rst_n && !smp_reset_since_sample) begin
-      reference.deliver(sampled_data);
+      if (model_paused || capturing)
+        captured.push_back(sampled_data);
+      if (!model_paused)
+        reference.deliver(sampled_data);
       if (first_delivery_edge < 0)
         first_delivery_edge = smp_cycle;
       else if (smp_cycle != last_delivery_edge + 1)
@@ -2813,6 +2830,354 @@ module tsq_top_tb;
         sweep_point(kind, addresses[(offset + kind) % 3], offset, offset % 2 == 1);
   endtask
 
+  // Condition registers rewritten during a run
+
+  // Range units 0 to 2 on partition 0 with both bounds and the mask at 1 << k. Channels 2:0 are held at 111
+  // on sample 0 and at 110 on sample 1, so unit 0 is true on sample 0 only and units 1 and 2 on both.
+  task automatic condition_write_config();
+    for (int k = 0; k < 3; k++)
+      for (int w = 0; w < 3; w++)
+        write_vector('h40 + 4 * k + w, sample_t'(1) << k);
+    held_channels = sample_t'(3'b111);
+    held_value0 = sample_t'(3'b111);
+    held_value1 = sample_t'(3'b110);
+    reg_write(TIMER0_LIMIT, 32'h0);
+    reg_write(TIMER1_LIMIT, 32'h8000_0001);
+  endtask
+
+  function automatic string stores_text(bit [1:0] stores);
+    case (stores)
+      2'b00: return "nothing";
+      2'b01: return "sample 0";
+      2'b10: return "sample 1";
+      default: return "both samples";
+    endcase
+  endfunction
+
+  function automatic string response_text(int response);
+    case (response)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      RESP_ABORT: return "no response (hresetn)";
+      default: return "no transfer";
+    endcase
+  endfunction
+
+  // Stores are given as {sample 1, sample 0}. Every pair of the run must store as one of the two values
+  // gives, a pair taken more than four edges before the write's address phase as the old value and a pair
+  // taken after its response as the new one. A pair in the STOP window may also be left out of the run.
+  function automatic void check_pair_stores(string label, int start_pair, ahb_result_t write_result, ahb_result_t stop_result,
+                                            bit [1:0] old_stores, bit [1:0] new_stores);
+    bit [1:0] stores [int];
+    bit [1:0] seen;
+    bit [TIMESTAMP_WIDTH-1:0] timestamp;
+    sample_t driven;
+    int pair;
+    int stop_low;
+    int stop_high;
+    bit allowed;
+    stop_low = stop_result.first_edge - 6;
+    stop_high = stop_result.last_edge + 1;
+    foreach (captured[i]) begin
+      timestamp = captured[i][ENTRY_WIDTH-1:CHANNELS];
+      pair = start_pair + int'(timestamp >> 1);
+      driven = timestamp[0] ? reference.d1_history[pair % HISTORY] : reference.d0_history[pair % HISTORY];
+      check(pair <= stop_high, $sformatf("%s: entry of pair %0d after the STOP window, which ends at %0d", label, pair, stop_high));
+      check(captured[i][CHANNELS-1:0] == driven, $sformatf("%s: entry %h does not hold sample %0d of pair %0d", label, captured[i], timestamp[0], pair));
+      if (!stores.exists(pair))
+        stores[pair] = 2'b00;
+      check(!stores[pair][timestamp[0]], $sformatf("%s: sample %0d of pair %0d delivered twice", label, timestamp[0], pair));
+      stores[pair][timestamp[0]] = 1'b1;
+    end
+    for (pair = start_pair; pair <= stop_high; pair++) begin
+      seen = stores.exists(pair) ? stores[pair] : 2'b00;
+      if (pair >= stop_low)
+        allowed = seen == old_stores || seen == new_stores || seen == 2'b00;
+      else if (pair < write_result.first_edge - 4)
+        allowed = seen == old_stores;
+      else if (pair > write_result.last_edge)
+        allowed = seen == new_stores;
+      else
+        allowed = seen == old_stores || seen == new_stores;
+      check(allowed, $sformatf("%s: pair %0d, %0d edges after the write's address phase, stores %s, the old value %s and the new %s",
+                               label, pair, pair - write_result.first_edge, stores_text(seen), stores_text(old_stores), stores_text(new_stores)));
+    end
+  endfunction
+
+  // One run in which A_OTHER or B_OTHER of level 0 is written from old_value to new_value, delay pairs after
+  // the start and up to one smp_clk period more, so that the address phase falls at another phase of hclk
+  task automatic condition_write_trial(string label, bit on_a, bit [31:0] old_value, bit [31:0] new_value, int delay,
+                                       bit [1:0] old_stores, bit [1:0] new_stores);
+    bit [12:0] address;
+    bit [31:0] status;
+    int start_pair;
+    int pulses_before;
+    ahb_result_t write_result;
+    ahb_result_t stop_result;
+    address = level_address(0, on_a ? REG_A_OTHER : REG_B_OTHER);
+    reg_write(address, old_value);
+
+    // The model takes the write in bus order, so it follows only a run in which both values store alike
+    model_paused = old_stores != new_stores;
+    capturing = 1'b1;
+    captured.delete();
+    pulses_before = trig_pulses;
+    start_by_arm(start_pair);
+    smp_wait(delay);
+    #(random_below(122) / 10.0);
+    ahb_transfer(make_request(1, address, new_value), write_result);
+    check(write_result.response == RESP_OKAY, $sformatf("%s: write answered %s", label, response_text(write_result.response)));
+    smp_wait(20);
+    ahb_transfer(make_request(1, CTRL, ctrl_value(0, 1, 0)), stop_result);
+    check(stop_result.response == RESP_OKAY, $sformatf("%s: STOP answered %s", label, response_text(stop_result.response)));
+    smp_wait(10);
+    drain_all();
+
+    check_pair_stores(label, start_pair, write_result, stop_result, old_stores, new_stores);
+    check(trig_pulses == pulses_before, $sformatf("%s: trig_out pulsed in %0d cycles, and neither value takes a branch", label,
+                                                  trig_pulses - pulses_before));
+    reg_read(STATUS, status);
+    check(status[1] == 1'b0, $sformatf("%s: STATUS.TRIGGERED set, and neither value takes a branch", label));
+    model_paused = 1'b0;
+    capturing = 1'b0;
+    status_check(1);
+  endtask
+
+  // Runs delay pairs apart from first_delay on, modulo 21, so that the write lands 20 to 40 pairs into the run
+  task automatic condition_write_group(string label, bit on_a, bit [31:0] old_value, bit [31:0] new_value, int runs, int first_delay,
+                                       int step, bit [1:0] old_stores, bit [1:0] new_stores);
+    int errors_before;
+    int failed;
+    failed = 0;
+    for (int i = 0; i < runs; i++) begin
+      errors_before = reference.errors;
+      condition_write_trial(label, on_a, old_value, new_value, 20 + (first_delay + step * i) % 21, old_stores, new_stores);
+      if (reference.errors != errors_before)
+        failed++;
+    end
+    $display("condition write: %s, %0d runs, %0d failed", label, runs, failed);
+  endtask
+
+  task automatic test_condition_write();
+    power_on(0, 0);
+    clear_levels();
+    condition_write_config();
+    set_sync_start(1);
+    gen_mode = GEN_RANDOM;
+    ready_mode = READY_HIGH;
+    arm_random_mask = 4'd0;
+
+    // B as ALL of range unit 0 and timer1, then as ANY of timer1: false on both samples either way
+    write_level(0, 0, 0, 0, 32'h0120_0001, 32'hFFFF, 0, 0, STORE_ON_B);
+    condition_write_group("B_OTHER 01200001 to 00200000", 0, 32'h0120_0001, 32'h0020_0000, 8, 0, 3, 2'b00, 2'b00);
+
+    // Branch B triggers and pulses trig_out[3:1], and must never be taken
+    reg_write(level_address(0, REG_BRANCH_B), branch_field(0, 1, 4'b1110, 0, 0, 0));
+    condition_write_group("B_OTHER 01200001 to 00200000, branch B triggering", 0, 32'h0120_0001, 32'h0020_0000, 6, 1, 4, 2'b00, 2'b00);
+    reg_write(level_address(0, REG_BRANCH_B), 32'h0);
+
+    // ANY of timer0 stores both samples, ANY of range unit 0 sample 0 alone
+    condition_write_group("B_OTHER 00100000 to 00000001", 0, 32'h0010_0000, 32'h0000_0001, 6, 2, 4, 2'b11, 2'b01);
+
+    // ALL of range units 0 and 1 and timer1 stores nothing, ANY of range unit 2 and timer1 both samples
+    condition_write_group("B_OTHER 01200003 to 00200004", 0, 32'h0120_0003, 32'h0020_0004, 6, 3, 4, 2'b00, 2'b11);
+
+    // Condition A with the same values, stored on A
+    write_level(0, 0, 32'h0120_0001, 0, 0, 32'hFFFF, 0, 0, STORE_ON_A);
+    condition_write_group("A_OTHER 01200001 to 00200000", 1, 32'h0120_0001, 32'h0020_0000, 4, 0, 5, 2'b00, 2'b00);
+    condition_write_group("A_OTHER 01200003 to 00200004", 1, 32'h0120_0003, 32'h0020_0004, 4, 2, 5, 2'b00, 2'b11);
+    held_channels = '0;
+  endtask
+
+  // CLEAR while the FIFO is full and dropping
+
+  // Entries of a run with a CLEAR in it. Entries from before the CLEAR come in order from the start of the
+  // run, exactly kept of them unless kept is negative. Then come both samples of every pair from the first
+  // after the CLEAR to the last of the run, count_after entries unless it is negative.
+  function automatic void check_clear_stream(string label, int start_pair, ahb_result_t clear_result, ahb_result_t stop_result, int kept,
+                                             int count_after);
+    bit [TIMESTAMP_WIDTH-1:0] timestamp;
+    bit [TIMESTAMP_WIDTH-1:0] previous;
+    sample_t driven;
+    int pair;
+    int entries_before;
+    int entries_after;
+    int first_pair;
+    int last_pair;
+    entries_before = 0;
+    entries_after = 0;
+    first_pair = -1;
+    last_pair = -1;
+    previous = '0;
+    foreach (captured[i]) begin
+      timestamp = captured[i][ENTRY_WIDTH-1:CHANNELS];
+      pair = start_pair + int'(timestamp >> 1);
+      driven = timestamp[0] ? reference.d1_history[pair % HISTORY] : reference.d0_history[pair % HISTORY];
+      check(captured[i][CHANNELS-1:0] == driven, $sformatf("%s: entry %h does not hold sample %0d of pair %0d", label, captured[i], timestamp[0], pair));
+      if (pair < clear_result.first_edge - 5) begin
+        check(entries_after == 0 && timestamp == TIMESTAMP_WIDTH'(entries_before),
+              $sformatf("%s: entry %0d from before the CLEAR has timestamp %0d", label, entries_before, timestamp));
+        entries_before++;
+      end else begin
+        if (entries_after == 0) begin
+          first_pair = pair;
+          check(timestamp[0] == 1'b0, $sformatf("%s: the first entry after the CLEAR is sample 1 of pair %0d", label, pair));
+        end else begin
+          check(timestamp == previous + 1'b1,
+                $sformatf("%s: timestamp %0d follows %0d after the CLEAR, so a sample of pair %0d or %0d is missing", label, timestamp,
+                          previous, start_pair + int'(previous >> 1), pair));
+        end
+        previous = timestamp;
+        last_pair = pair;
+        entries_after++;
+      end
+    end
+    if (kept >= 0)
+      check(entries_before == kept, $sformatf("%s: %0d entries from before the CLEAR delivered, the drain held %0d", label, entries_before, kept));
+    if (count_after >= 0)
+      check(entries_after == count_after, $sformatf("%s: %0d entries delivered after the CLEAR, STATUS.COUNT read %0d", label, entries_after, count_after));
+    check(entries_after > 0 && previous[0] == 1'b1, $sformatf("%s: %0d entries after the CLEAR, the last of pair %0d sample %0d", label, entries_after,
+                                                      last_pair, previous[0]));
+    check(first_pair <= clear_result.last_edge + 1,
+          $sformatf("%s: first pair after the CLEAR at edge %0d, the CLEAR was answered at edge %0d", label, first_pair, clear_result.last_edge));
+    check(last_pair >= stop_result.first_edge - 6 && last_pair <= stop_result.last_edge + 1,
+          $sformatf("%s: last pair at edge %0d, outside the STOP window %0d to %0d", label, last_pair, stop_result.first_edge - 6,
+                    stop_result.last_edge + 1));
+  endfunction
+
+  // One run that stores every sample. With drn_ready low the FIFO is full after 514 pairs (1,024 entries and
+  // the drain's four) and drops both samples of every pair. With drn_ready high one entry leaves per cycle,
+  // so after about 1,024 pairs every pair finds room for sample 0 alone. CLEAR comes while samples are
+  // dropped, and STOP 5 to 40 cycles later.
+  task automatic clear_full_trial(bit ready_high);
+    string label;
+    int start_pair;
+    bit [31:0] status;
+    bit [31:0] drops;
+    ahb_result_t clear_result;
+    ahb_result_t stop_result;
+    label = ready_high ? "CLEAR with room for one entry" : "CLEAR with the FIFO full";
+    ready_mode = ready_high ? READY_HIGH : READY_LOW;
+    model_paused = 1'b1;
+    captured.delete();
+    start_by_arm(start_pair);
+    smp_wait(ready_high ? 1100 : 530);
+    reg_read(STATUS, status);
+    reg_read(DROPS, drops);
+    check(status[8] && drops != 0 && (ready_high || status[26:16] == 11'(BUFFER_DEPTH)),
+          $sformatf("%s: STATUS %h and DROPS %0d before the CLEAR, the FIFO is not full and dropping", label, status, drops));
+
+    smp_wait(random_range(0, 20));
+    #(random_below(122) / 10.0);
+    ahb_transfer(make_request(1, CTRL, ctrl_value(0, 0, 1)), clear_result);
+    smp_wait(random_range(5, 40));
+    ahb_transfer(make_request(1, CTRL, ctrl_value(0, 1, 0)), stop_result);
+    reg_read(DROPS, drops);
+    reg_read(STATUS, status);
+    check(drops == 0, $sformatf("%s: DROPS %0d after the CLEAR (address phase at edge %0d)", label, drops, clear_result.first_edge));
+    check(status[8] == 1'b0, $sformatf("%s: STATUS.OVERFLOW set after the CLEAR (address phase at edge %0d)", label, clear_result.first_edge));
+    $display("clear full: %s, CLEAR address phase %0d pairs into the run, STOP address phase %0d pairs later", label,
+             clear_result.first_edge - start_pair, stop_result.first_edge - clear_result.first_edge);
+
+    drain_all();
+    check_clear_stream(label, start_pair, clear_result, stop_result, ready_high ? -1 : DRAIN_DEPTH, ready_high ? -1 : int'(status[26:16]));
+    reg_read(STATUS, status);
+    reg_read(DROPS, drops);
+    check(status[26:16] == 0 && status[8] == 1'b0 && drops == 0, $sformatf("%s: STATUS %h and DROPS %0d after the drain", label, status, drops));
+    model_paused = 1'b0;
+    status_check(1);
+  endtask
+
+  task automatic test_clear_full();
+    int errors_before;
+    int failed;
+    failed = 0;
+    power_on(0, 0);
+    clear_levels();
+    write_level(0, 0, 0, 0, 0, 0, 0, 0, STORE_ALL);
+    set_sync_start(1);
+    gen_mode = GEN_RANDOM;
+    arm_random_mask = 4'd0;
+    for (int i = 0; i < 7; i++) begin
+      errors_before = reference.errors;
+      clear_full_trial(i >= 4);
+      if (reference.errors != errors_before)
+        failed++;
+    end
+    $display("clear full: 4 runs with the FIFO full, 3 with room for one entry, %0d failed", failed);
+  endtask
+
+  // Sample reset under a read on its way back
+
+  // A read of a register that holds A5A55A5A, with smp_rst_n asserted delay ns after the read's address phase
+  task automatic reset_read_point(bit [12:0] address, real delay, inout int okay_count, inout int error_count);
+    bit [31:0] expected;
+    bit [31:0] data;
+    real address_time;
+    int tag;
+    ahb_result_t result;
+    expected = 32'hA5A5_5A5A & tsq_registers::storage_mask(address);
+    reg_write(address, 32'hA5A5_5A5A);
+    reg_read(address, data);
+    tag = ahb_submit(make_request(0, address, 32'h0));
+    while (!(data_phase && data_request.tag == tag))
+      #0.5;
+    address_time = hclk_rise_time - 2.0 * hclk_half_ns * (hclk_cycle - data_result.first_hclk);
+    fork
+      begin
+        if (address_time + delay > $realtime)
+          #(address_time + delay - $realtime);
+        assert_sample_reset();
+        #(RESET_MIN_NS - 0.4);
+        smp_rst_n = 1'b1;
+      end
+      ahb_wait(tag, result);
+    join
+    if (result.response == RESP_OKAY)
+      okay_count++;
+    else
+      error_count++;
+    check(result.response == RESP_ERROR || result.response == RESP_OKAY && result.rdata == expected,
+          $sformatf("read of %h with smp_rst_n %0.1f ns after its address phase answered %s with %h, the register held %h", address, delay,
+                    response_text(result.response), result.rdata, expected));
+
+    // The reset cleared the register, and the bus works again
+    hclk_wait(16);
+    reg_check(address);
+  endtask
+
+  task automatic test_reset_read();
+    bit [12:0] addresses [2];
+    bit [31:0] data;
+    real span;
+    int okay_count;
+    int error_count;
+    int errors_before;
+    int failed;
+    ahb_result_t result;
+    power_on(0, 0);
+    addresses[0] = TIMER0_LIMIT;
+    addresses[1] = unit_address(1, 'h40);
+    foreach (addresses[a]) begin
+      reg_write(addresses[a], 32'hA5A5_5A5A);
+      reg_read_result(addresses[a], data, result);
+      span = (result.last_hclk - result.first_hclk + 1) * 2.0 * hclk_half_ns;
+      okay_count = 0;
+      error_count = 0;
+      failed = 0;
+      for (int point = 0; 1.0 + 3.0 * point <= span; point++) begin
+        errors_before = reference.errors;
+        reset_read_point(addresses[a], 1.0 + 3.0 * point, okay_count, error_count);
+        if (reference.errors != errors_before)
+          failed++;
+      end
+      check(okay_count > 0 && error_count > 0, $sformatf("reset under a read of %h: %0d OKAY and %0d ERROR, the sweep missed the window",
+                                                          addresses[a], okay_count, error_count));
+      $display("reset read: %h over %0.0f ns in 3 ns steps, %0d OKAY, %0d ERROR, %0d failed", addresses[a], span, okay_count, error_count,
+               failed);
+    end
+  endtask
+
   // Main
 
   initial begin : main
@@ -2854,6 +3219,9 @@ module tsq_top_tb;
       "ahb": test_ahb();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "condition_write": test_condition_write();
+      "clear_full": test_clear_full();
+      "reset_read": test_reset_read();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
