@@ -56,10 +56,7 @@
       "+test=ahb +seed=8",
       "+test=resets +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep +seed=11",
-      "+test=condition_write +seed=12",
-      "+test=clear_full +seed=13",
-      "+test=reset_read +seed=14"
+      "+test=reset_sweep +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3211,17 +3211,23 @@ module tsq_top_tb;
     case (test_name)
       "workload": test_workload();
       "sequencer": test_sequencer(0, 6);
-      "sequencer_local": test_sequencer(1, 5);
+      "sequencer_local": begin
+        test_sequencer(1, 5);
+        test_condition_write();
+      end
       "units": test_units();
       "latency": test_latency();
       "cascade": test_cascade();
-      "buffer": test_buffer();
+      "buffer": begin
+        test_buffer();
+        test_clear_full();
+      end
       "ahb": test_ahb();
       "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "condition_write": test_condition_write();
-      "clear_full": test_clear_full();
-      "reset_read": test_reset_read();
+      "reset_sweep": begin
+        test_reset_sweep();
+        test_reset_read();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
