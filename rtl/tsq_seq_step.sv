@@ -29,6 +29,8 @@ module tsq_seq_step
 
   logic selected_term_a;
   logic selected_term_b;
+  logic [FLAGS+1:0] level_flags_a;
+  logic [FLAGS+1:0] level_flags_b;
   logic [FLAGS-1:0] flag_mask_a;
   logic [FLAGS-1:0] flag_mask_b;
   logic mode_all_a;
@@ -80,12 +82,14 @@ module tsq_seq_step
     count_on = '0;
     clear_on = '0;
     for (int l = 0; l < LEVELS; l++) begin
-      flag_mask_a |= level[l] ? flag_config_a[l][FLAGS-1:0] : '0;
-      flag_mask_b |= level[l] ? flag_config_b[l][FLAGS-1:0] : '0;
-      mode_all_a |= level[l] & flag_config_a[l][FLAGS];
-      mode_all_b |= level[l] & flag_config_b[l][FLAGS];
-      invert_a |= level[l] & flag_config_a[l][FLAGS+1];
-      invert_b |= level[l] & flag_config_b[l][FLAGS+1];
+      level_flags_a = flag_config_a[l];
+      level_flags_b = flag_config_b[l];
+      flag_mask_a |= level[l] ? level_flags_a[FLAGS-1:0] : '0;
+      flag_mask_b |= level[l] ? level_flags_b[FLAGS-1:0] : '0;
+      mode_all_a |= level[l] & level_flags_a[FLAGS];
+      mode_all_b |= level[l] & level_flags_b[FLAGS];
+      invert_a |= level[l] & level_flags_a[FLAGS+1];
+      invert_b |= level[l] & level_flags_b[FLAGS+1];
       store_mode |= level[l] ? level_config[l].store : '0;
       level_on[0] |= level[l] ? LEVELS'(1) << level_config[l].branch_a.goto_level : '0;
       level_on[1] |= level[l] ? LEVELS'(1) << level_config[l].branch_b.goto_level : '0;
