@@ -1,6 +1,23 @@
 STRUVITE-TSQ releases
 =====================
 
+After release 1.1
+-----------------
+
+Release 1.1 has three RTL defects of the top, which commit fa79381 mends
+and the specification lists under its changes since the freeze. No release
+carries the mends yet, because the new layout of the top (run release-4) has
+not been signed off.
+
+- A write to ``A_OTHER`` or ``B_OTHER`` of the current level during a run
+  can give one pair a mix of the old and the new value, so that pair can
+  store or take a branch that neither value gives.
+- A ``CTRL.CLEAR`` while the FIFO is full and dropping leaves ``DROPS`` at 1
+  or 2 and ``OVERFLOW`` set, and can drop sample 1 of the pair at the CLEAR
+  for want of room that the CLEAR has just made.
+- A read whose acknowledge is on its way to ``hclk`` when ``smp_rst_n``
+  asserts can end OKAY with 0.
+
 Release 1.1
 -----------
 

@@ -597,3 +597,13 @@ router's total. Area is the placed standard-cell area with taps.
      - 0 in each ECO round
      - not read
      - 2026-12-27-repeat-1.rst
+   * - release-4
+     - ``tsq_top``
+     - three RTL mends (fa79381) and detoured nets held through the route stage's repair (76e717f), from an empty build folder; partition SIGNOFF PASS; top through route and the first ECO round, second round still routing at the time of the record; no sign-off run of the top
+     - +0.100 (ECO round 1, extracted)
+     - 0.000
+     - +0.023 (ff, ECO round 1)
+     - 0
+     - 0 in the route stage and round 1
+     - not read
+     - 2026-12-27-release-4.rst

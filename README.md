@@ -16,48 +16,50 @@ drawn by the finish stage's picture step, with the four partitions along the
 south edge and the eight SRAMs above them. The dense patch between the two
 SRAMs of the lowest row is the sequencer slot.
 
-**Status: release 1.1 is run release-3's, in which the sign-off command
-judged tsq_event and tsq_top SIGNOFF PASS on a clean run from an empty
-build folder (in `make signoff` itself the top failed on the record check
-alone). The head's repeatable top flow has not reached sign-off: in run
-repeat-1 it stopped in the ECO stage with setup missed.** Run
-release-3 took a clean checkout of commit f1725d7 through `make signoff`
-in one uninterrupted run of 4 hours 27 minutes, from an empty build
-folder and an empty home directory (runs/2026-12-26-release-3.rst). The
-sign-off command judged tsq_event SIGNOFF PASS (27 checks passed) and
-tsq_top SIGNOFF FAIL with 29 checks passed and record failed: runs/signoff.csv
-held run closure-1's figures, and the excepted endpoint count was 324
-against 323. Every other check of the top passed: slack, electrical (no pin
-over the slew limit at ss, tt or ff), clocks, routing, antenna, DRC, LVS,
-IR and the rest. Every project check passed: flat timing (setup +0.062 ns
-at ss, hold +0.060 ns at ff), clock figures (skew 0.408 ns), hold-buffer
-share, SRAM read window, scan shift and the top's floorplan check, with
-their self-tests. `signoff run signoff/tsq_top.toml --record` on the same
-build then gave SIGNOFF PASS with 29 checks passed and wrote
-runs/signoff.csv (commit 37ce3e6). On a clean checkout of 37ce3e6 with
-the same build, `make handoff` wrote the hand-off folder (43 files) and
-`signoff run --release` gave SIGNOFF PASS on both levels (tsq_event 27
-checks, tsq_top 30, its record among them). signoff/pending is empty.
-Release 1.1 (doc/release.rst) is cut from this run at commit 37ce3e6.
+**Status: release 1.1 (run release-3) is the signed-off release, and its
+RTL predates three mends of the top's RTL at commit fa79381. The head
+carries those mends and is not signed off: its new layout, run release-4,
+had not finished the top's ECO stage when this status was written, so no
+sign-off run of the head's top exists and `make signoff` at the head has
+not been seen to pass.** The mends are listed in the specification's
+changes since the freeze: the flag fields of `A_OTHER` and `B_OTHER` are
+registered in stage 4 beside the condition terms, the pair in stage 5 at a
+`CTRL.CLEAR` falls before it, and the crossing's read data register keeps
+its value through the sample reset. The bench has a test for each, which
+fails on the RTL before the mends and passes after them. On the head's
+RTL the sign-off command's design, bench, coverage and mutant checks pass
+for the top (lines 100%, branches 98.1%, 30 of 30 and 20 of 20 mutants),
+and `tsq_event` is judged SIGNOFF PASS (27 checks) on the partition build
+of run release-4, whose layout is unchanged. The state of run release-4 is
+in runs/2026-12-27-release-4.rst.
+
+Release 1.1 was judged as follows. Run release-3 took a clean checkout of
+commit f1725d7 through `make signoff` in one uninterrupted run of 4 hours
+27 minutes, from an empty build folder and an empty home directory
+(runs/2026-12-26-release-3.rst). The sign-off command judged tsq_event
+SIGNOFF PASS (27 checks passed) and tsq_top SIGNOFF FAIL with 29 checks
+passed and record failed: runs/signoff.csv held run closure-1's figures,
+and the excepted endpoint count was 324 against 323. Every other check of
+the top and every project check passed (flat timing setup +0.062 ns at ss,
+hold +0.060 ns at ff). `signoff run signoff/tsq_top.toml --record` on the
+same build then gave SIGNOFF PASS with 29 checks passed and wrote
+runs/signoff.csv (commit 37ce3e6), and on a clean checkout of 37ce3e6
+`make handoff` and `signoff run --release` passed on both levels. Release
+1.1 (doc/release.rst) is cut from that run. The figures in the table below
+are run release-3's unless the row says otherwise.
 
 Since release 1.1 the top's flow has been made repeatable (design review
-G7, still open): synthesis names the tie buffers after the nets they drive,
-placement takes the read capture cells in name order and places on one
-thread, and in run repeat-1 and its trials the top's synthesis, placement,
-clock tree, route and first ECO round came out byte for byte the same
-twice (runs/2026-12-27-repeat-1.rst). An ECO round whose detailed router
-stops on a pin without an access point now starts again in a new session.
-That repeatable layout is not signed off: after the second ECO round the
-top missed setup by 0.295 ns at ss, on a detoured repeater chain to a clock
-gate's enable, and the fourth round stopped on a clock net left over the
-antenna limit, so `make signoff` of the head's flow ends in the ECO stage
-(run repeat-1 at commit 6a1f9d9; later commits change comments and records).
-Release 1.1 and the figures below are run release-3's, made before these
-changes; `make signoff` at the head does not rebuild them. The tool still
-writes congestion markers into files named after an object's address in
-the checkout's root (five in run repeat-1, untracked): naming a report file
-for the ECO stage's diode round did not stop them, and what writes them was
-not found.
+G7, still open, runs/2026-12-27-repeat-1.rst), and two causes of run
+repeat-1's misses were mended in the flow at commit 76e717f: the route
+stage holds detoured nets through its repair, so that no repeaters are
+placed along a detour, and the ECO rounds keep the diodes that they place
+on clock nets. The tool writes the congestion markers of the ECO stage's
+incremental global routes into files named after a database handle in the
+checkout's root (two in run release-4, untracked), and the report files
+that the scripts name are never written. The handle strings suggest that
+the router keeps the file name as a pointer into a string that Tcl has
+freed by then. This was reasoned from the names and not confirmed in the
+tool's source.
 
 Earlier runs: run release-1, the clean run of release 1.0 at commit
 03c64d3, judged the top SIGNOFF FAIL on hold at ff (-0.027 ns) and 38 slew
@@ -125,8 +127,8 @@ under `$PDK_ROOT`.
 | `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check and the self-tests of those checks |
 
 The test command is `make ci`, which `.ci/run` calls; the landing test
-of commit 6a1f9d9 took 9 minutes on a clean clone with an empty home
-directory, on five cores beside a flow run. `make signoff` from an empty build folder took 4 hours 27
+of commit d039872 took 14 minutes on a clean clone with an empty home
+directory, on four cores beside a flow run. `make signoff` from an empty build folder took 4 hours 27
 minutes in run release-3 (runs/2026-12-26-release-3.rst), on 4 threads for
 the partition and 10 for the top, as the settings pin them: the partition
 49 minutes, the top's route 83 and its four ECO rounds 17, 61, 2.8 and 2.8
