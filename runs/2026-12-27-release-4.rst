@@ -80,8 +80,9 @@ pin them, beside bench and sign-off runs on four other cores.
        1.043 ns, predicted 0.466 ns; repair on estimates: setup +0.121 ns,
        hold +0.053 ns; 405 buffers added (10 for hold), 368 cells resized,
        65 buffers removed; 3,545 nets routed again. Router: 11,866 markers
-       after iteration 1, 5,458 after iteration 8, 3,861 after iteration 9
-       (17 minutes) and 2,271 after iteration 10 (19 minutes)
+       after iteration 1, 5,458 after iteration 8, then 3,861, 2,271,
+       1,679, 1,330 and 1,094 after iterations 9 to 13, which took 17, 19,
+       12, 8 and 18 minutes (17:34 UTC)
 
 Held nets
 ---------
@@ -101,6 +102,16 @@ round had more to route again than in run release-3 (3,545 nets against
 2,368), and its router converged more slowly in the middle of band A
 (x 1,100 to 1,400 um, y 400 to 700 um), where 3,025 of the 3,861 markers
 after iteration 9 were met1 and met2 shorts.
+
+Compared with run release-3, the second round buffered more nets for
+routed slew (167 against 63), added more buffers (405 against 359) and
+routed more nets again (3,545 against 2,368). The held nets may account for
+part of that, since they reach the round without repeaters. The new
+flag-field registers add 96 flip-flops to the same crowded region. Which of
+the two slows the router most was not measured. The marker count fell in
+every iteration, so the round was left to run. The layout needs that
+round to finish, the third and fourth rounds, the finish stage and then
+``signoff run signoff/tsq_top.toml --record`` followed by ``make signoff``.
 
 What was not run
 ----------------
