@@ -81,8 +81,8 @@ pin them, beside bench and sign-off runs on four other cores.
        hold +0.053 ns; 405 buffers added (10 for hold), 368 cells resized,
        65 buffers removed; 3,545 nets routed again. Router: 11,866 markers
        after iteration 1, 5,458 after iteration 8, then 3,861, 2,271,
-       1,679, 1,330 and 1,094 after iterations 9 to 13, which took 17, 19,
-       12, 8 and 18 minutes (17:34 UTC)
+       1,679, 1,330, 1,094 and 971 after iterations 9 to 14, which took 17,
+       19, 12, 8, 18 and 15 minutes (17:49 UTC)
 
 Held nets
 ---------
@@ -109,7 +109,8 @@ routed more nets again (3,545 against 2,368). The held nets may account for
 part of that, since they reach the round without repeaters. The new
 flag-field registers add 96 flip-flops to the same crowded region. Which of
 the two slows the router most was not measured. The marker count fell in
-every iteration, so the round was left to run. The layout needs that
+every iteration, though by only 11% in iteration 14, and the round was
+still running when the session's work was landed, which ends it. The layout needs that
 round to finish, the third and fourth rounds, the finish stage and then
 ``signoff run signoff/tsq_top.toml --record`` followed by ``make signoff``.
 
