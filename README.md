@@ -26,11 +26,13 @@ changes since the freeze: the flag fields of `A_OTHER` and `B_OTHER` are
 registered in stage 4 beside the condition terms, the pair in stage 5 at a
 `CTRL.CLEAR` falls before it, and the crossing's read data register keeps
 its value through the sample reset. The bench has a test for each, which
-fails on the RTL before the mends and passes after them. On the head's
-RTL the sign-off command's design, bench, coverage and mutant checks pass
-for the top (lines 100%, branches 98.1%, 30 of 30 and 20 of 20 mutants),
-and `tsq_event` is judged SIGNOFF PASS (27 checks) on the partition build
-of run release-4, whose layout is unchanged. The state of run release-4 is
+fails on the RTL before the mends and passes after them. At commit
+cacc58b the sign-off command's design, bench, coverage and mutant checks
+passed for the top (lines 100%, branches 98.1%, 30 of 30 and 20 of 20
+mutants), and `tsq_event` was judged SIGNOFF PASS (27 checks) on the
+partition build of run release-4, whose layout is unchanged. The head's
+one later RTL change (commit d039872, for Icarus) gives the same
+synthesized netlist, and the landing test passed on it. The state of run release-4 is
 in runs/2026-12-27-release-4.rst.
 
 Release 1.1 was judged as follows. Run release-3 took a clean checkout of
