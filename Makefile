@@ -299,8 +299,7 @@ define eco_round
 endef
 
 # First round: net names apart from instance names, the route stage's result extracted, the detoured nets
-# routed again, clock nets over the slew limit split between their buffer and a copy beside it, and buffers
-# for the signal nets over it on the route stage's wires (most of them nets that the route stage held); no
+# routed again, and clock nets over the slew limit split between their buffer and a copy beside it; no
 # balance and no repair, since placement estimates read the tree's long upper nets up to 0.6 ns early
 $(TOP)/stamps/eco: FORCE $(TOP)/5_route.odb
 	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
@@ -309,7 +308,7 @@ $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	$(call run,eco_names,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/names.tcl)
 	$(call run,eco_extract_slow,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=slow $(OPENROAD) flow/common/extract.tcl)
 	$(call run,eco_extract_fast,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=fast $(OPENROAD) flow/common/extract.tcl)
-	$(call eco_round,eco,5_1_named,5_2_eco,ECO_CLOCK_CLONES=1 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0)
+	$(call eco_round,eco,5_1_named,5_2_eco,ECO_CLOCK_CLONES=1 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=0)
 
 # Second round: the clock balance, useful skew for the last setup misses, buffers for the slew misses that
 # only routed wires show, and the slew, setup and hold repair

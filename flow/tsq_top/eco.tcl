@@ -3,17 +3,9 @@ source flow/common/session.tcl
 source flow/tsq_top/settings.tcl
 
 # Rounds
-# The Makefile runs this script four times, with the switches below. The first round starts from the route
-# stage's named database: it routes the detoured nets again, splits the slow clock nets (clock_clone.tcl)
-# and buffers the signal nets over the slew limit (routed_slew.tcl), with no balance and no repair. Those
-# nets are read on the route stage's extracted parasitics, the detoured ones before their wires go. Most of
-# them are the nets that the route stage held through its repair, which reach this stage without
-# repeaters: in run release-4, whose first round left them alone, 550 of the 658 pins over the slew limit
-# at ss after that round were on held nets, and the second round then buffered 167 nets for routed slew
-# (124 of them held nets), resized 370 cells and routed 3,545 nets again, and its router was still at 971
-# markers after its 14th iteration, all of them less than 150 um above the partitions' top edge and 879
-# of them between x = 1,100 and 1,400 um, over the meeting of u_event1 and u_event2.
-# The second starts from the first's routed and extracted result, so that
+# The Makefile runs this script three times, with the switches below. The first round starts from the route
+# stage's named database: it routes the detoured nets again and splits the slow clock nets (clock_clone.tcl),
+# with no balance and no repair. The second starts from the first's routed and extracted result, so that
 # the balance and the repair read every net that they do not change on extracted parasitics: in run
 # top-route-8d, whose single round balanced, repaired and routed again about 10,000 nets on placement
 # estimates, the routed config read path came out 0.30 ns worse than the repair had read it. The third
@@ -605,10 +597,6 @@ connect_supplies
 # its detailed router took 124 minutes there on two to three busy threads; on the same input, trial
 # top-route-9 routed 2,971 nets again and converged in 76 minutes with no pin left without an access point.
 # A pin that loses its access point is still caught below (DRT-1231) and its net routed again.
-# Trial release-4b ran the first round with its slew buffers and the neighbours' nets: of 205 buffers it
-# routed 3,551 nets again, and its incremental global route sent many of them round the middle of band A
-# (157 nets came back over twice their pins' half perimeter plus 100 um, with 328 mm of wire, the worst
-# at 4.56 mm for 122 um between its pins). Every round therefore runs with ECO_NEIGHBOURS=0.
 set eco_neighbours [expr {[info exists ::env(ECO_NEIGHBOURS)] ? $::env(ECO_NEIGHBOURS) : 1}]
 if {$eco_neighbours ni {0 1}} {
   error "ECO_NEIGHBOURS is $eco_neighbours, not 0 or 1"

@@ -1,4 +1,4 @@
-# Slew misses that only the routed wire shows, sourced by each ECO round ahead of its repair
+# Slew misses that only the routed wire shows, sourced by the ECO stage's second round ahead of its repair
 #
 # repair_design estimates every net that it changes from placement, and on run top-route-8d's database it
 # left three signal pins over the 0.5 ns slew limit at ss after each ECO round, though it counted them
