@@ -274,7 +274,12 @@ driven, which repairs as it places. A plain placement at 0.6 ended near 0.85 in
 that region after repair and overflowed the global router three times as much.
 The target density is 0.38. On the wider row 1 the first detailed routing pass
 left 44,600 markers at 0.45 and 41,000 at 0.38, and at 0.38 the logic spreads
-over the whole width of the slot (runs/2026-12-24-top-route-4.rst).
+over the whole width of the slot (runs/2026-12-24-top-route-4.rst). A lower
+target spreads the logic further from the pins that it joins: at 0.32 the
+placement and tree of the mended RTL, on 4 threads, routed globally with
+4.00 m of wire and 5,653 overflows after 50 extra iterations, against 3.17 m
+and none at 0.38 on 10 threads (trial place-d32 and run release-4,
+runs/2026-12-27-release-5.rst).
 
 Scan chains stay inside one clock domain. The sample domain's flops are split by x
 into the three chains of ``scan_in[10:8]``, the ``hclk`` domain's flops form the

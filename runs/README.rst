@@ -607,3 +607,53 @@ router's total. Area is the placed standard-cell area with taps.
      - 0 in the route stage and round 1
      - not read
      - 2026-12-27-release-4.rst
+   * - release-5
+     - ``tsq_top``
+     - run release-4's build taken up at the second ECO round, on commit 2ebd546; the round repeated release-4's through iteration 14 (971 markers); 271 markers after iteration 22 at the time of the record; no sign-off run of the top
+     - +0.100 (ECO round 1, extracted)
+     - 0.000
+     - +0.023 (ff, ECO round 1)
+     - 0
+     - 271 after iteration 22 of round 2
+     - not read
+     - 2026-12-27-release-5.rst
+   * - release-4b
+     - ``tsq_top``
+     - trial: the first ECO round also buffers routed slew (5e32df5), on release-4's route; 157 nets detoured after it; stopped in round 2, reverted
+     - -6.949 (ECO round 1, extracted)
+     - -12.680
+     - +0.028 (ff, ECO round 1)
+     - 0
+     - 0 in round 1
+     - not read
+     - 2026-12-27-release-5.rst
+   * - release-4d
+     - ``tsq_top``
+     - trial: as release-4b without the neighbours' nets (30ed87e); 160 nets detoured after round 1; stopped in round 2, reverted
+     - -7.402 (ECO round 1, extracted)
+     - -21.953
+     - +0.023 (ff, ECO round 1)
+     - 0
+     - 0 in round 1
+     - not read
+     - 2026-12-27-release-5.rst
+   * - place-d32
+     - ``tsq_top``
+     - trial: global placement at a target density of 0.32, 4 threads, to the route stage's global route
+     - -0.046 (after the tree, estimates)
+     - -0.046
+     - +0.057 (ff, after the tree)
+     - 5,653
+     - not run
+     - not read
+     - 2026-12-27-release-5.rst
+   * - full-reroute
+     - ``tsq_top``
+     - trial: the second round's database before its router, every signal net routed again from a new global route, 6 threads
+     - -0.816 (extracted)
+     - -6.605
+     - +0.030 (ff)
+     - 0
+     - 0 after iteration 14
+     - not read
+     - 2026-12-27-release-5.rst

@@ -18,10 +18,10 @@ SRAMs of the lowest row is the sequencer slot.
 
 **Status: release 1.1 (run release-3) is the signed-off release, and its
 RTL predates three mends of the top's RTL at commit fa79381. The head
-carries those mends and is not signed off: its new layout, run release-4,
-had not finished the top's ECO stage when this status was written, so no
-sign-off run of the head's top exists and `make signoff` at the head has
-not been seen to pass.** The mends are listed in the specification's
+carries those mends and is not signed off: the second ECO round of its new
+layout did not converge in the crowded middle of band A in runs release-4
+and release-5, so no sign-off run of the head's top exists and `make
+signoff` at the head has not been seen to pass.** The mends are listed in the specification's
 changes since the freeze: the flag fields of `A_OTHER` and `B_OTHER` are
 registered in stage 4 beside the condition terms, the pair in stage 5 at a
 `CTRL.CLEAR` falls before it, and the crossing's read data register keeps
@@ -32,8 +32,17 @@ passed for the top (lines 100%, branches 98.1%, 30 of 30 and 20 of 20
 mutants), and `tsq_event` was judged SIGNOFF PASS (27 checks) on the
 partition build of run release-4, whose layout is unchanged. The head's
 one later RTL change (commit d039872, for Icarus) gives the same
-synthesized netlist, and the landing test passed on it. The state of run release-4 is
-in runs/2026-12-27-release-4.rst.
+synthesized netlist, and the landing test passed on it. Runs release-4
+and release-5 are in runs/2026-12-27-release-4.rst and
+runs/2026-12-27-release-5.rst. Run release-5 took up release-4's build at
+the second ECO round, which repeated release-4's marker counts and then
+stalled at 271 markers after iterations 22 and 23 (6 to 25 minutes an
+iteration), all of them above the meeting of `u_event1` and `u_event2`.
+Three trials beside it (the first round buffering routed slew, with and
+without the neighbours' nets, and a full reroute of the signal nets) and a
+placement at a lower density showed no way round that region within the
+ECO stage, and all were reverted or left out; the record lists the
+floorplan changes to judge next, at global route.
 
 Release 1.1 was judged as follows. Run release-3 took a clean checkout of
 commit f1725d7 through `make signoff` in one uninterrupted run of 4 hours
@@ -106,7 +115,7 @@ gave the first SIGNOFF PASS of the top, with `--record`
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | Yosys and OpenROAD scripts, one per stage, by level |
 | signoff/ | sign-off configuration, locked limits, supply feed points, open items |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, and `track_usage.py`, a diagnostic of routing track usage by region that no check or target runs |
 | tests/cases/ | bad inputs that the project's checks must fail on |
 | doc/ | specification, interface, floorplan, design review, integration notes |
 | runs/ | table of runs, a record of each run that decided something, sign-off figures |
