@@ -256,8 +256,17 @@ Placement
 ---------
 
 Soft placement blockages cover both row channels, the column gaps of rows 2 and 3,
-the south strip and the channels between the partitions. The global placer leaves
-them empty, and legalization may still put buffers there. Without them the placer
+the south strip, the channels between the partitions and a strip of eight rows
+(21.76 um) along the partitions' top edge. The global placer leaves them empty,
+and legalization may still put buffers there. The edge strip keeps the placer off
+the partitions' pins: in runs release-4 and release-5 the second ECO round's
+router stalled in the first rows above the meeting of ``u_event1`` and
+``u_event2``, where placement buffers carried long nets along that edge. On the
+same netlist, placement, tree and global route with the strip gave 124 signal
+nets routed over twice their pins' half perimeter plus 100 um of guide, against
+182 without it, 3.06 m of wire against 3.17 m, and no overflow; four rows gave
+158 nets, sixteen 132 nets and 20 overflows (runs/2026-12-27-release-5.rst). No
+layout with the strip has been routed in detail yet. Without them the placer
 fills the channels with unrelated logic, and the global router overflows where the
 crossing nets enter. Logic in the south strip or between the partitions could
 reach band A only around the partitions.

@@ -486,8 +486,9 @@ foreach layer [$tech getLayers] {
 checked tracks
 
 # Placement blockages
-# Soft blockages cover the two row channels, the column gaps of rows 2 and 3, the south strip and the
-# channels between the partitions, and there are no others.
+# Soft blockages cover the two row channels, the column gaps of rows 2 and 3, the south strip, the
+# channels between the partitions and the eight rows along the partitions' top edge, and there are no
+# others.
 set planned_blockages {}
 foreach row_index {1 2} {
   set above [expr {$row_index + 1}]
@@ -502,6 +503,7 @@ foreach slot {west middle} next {middle east} {
 set planned_row_west [expr {$first_site * $site}]
 set planned_row_east [expr {($first_site + $row_sites) * $site}]
 lappend planned_blockages [list "south strip" [list $planned_row_west 0 $planned_row_east $event_bottom]]
+lappend planned_blockages [list "strip along the partitions' top edge" [list $planned_row_west $event_top $planned_row_east [expr {$event_top + 8 * $row}]]]
 for {set index 0} {$index < 3} {incr index} {
   set channel_west [expr {($first_site + ($index + 1) * $event_sites + $index * $channel_sites) * $site}]
   lappend planned_blockages [list "partition channel [expr {$index + 1}]" [list $channel_west $event_bottom [expr {$channel_west + $channel_sites * $site}] $event_top]]

@@ -169,6 +169,12 @@ cut_rows -halo_width_x [expr {6 * $site_width}] -halo_width_y $row_height
 # capture flops are placed into the channels by the placement stage. The south strip and the channels
 # between the partitions get the same treatment: logic there could reach band A only around the
 # partitions, so they are left to the sample input buffers, repair buffers and the clock trunk.
+# A strip of eight rows along the partitions' top edge keeps the placer off their pins: in run release-4
+# the second ECO round's router stalled in the first rows above the meeting of u_event1 and u_event2,
+# where placement buffers carried long nets along that edge. With the strip, placement, tree and global
+# route of the same netlist on the same threads gave 124 signal nets over twice their pins' half perimeter
+# plus 100 um of guide against 182, 3.06 m of wire against 3.17 and no overflow (trials edge-4, edge-8 and
+# edge-16 of run release-5; four rows gave 158 nets, sixteen 132 nets and 20 overflows).
 foreach row {1 2} {
   set field_west [expr {min($sram_x($row,west), $sram_x([expr {$row + 1}],west))}]
   set field_east [expr {max($sram_x($row,east), $sram_x([expr {$row + 1}],east)) + $sram_sites * $site_width}]
@@ -182,6 +188,8 @@ foreach slot {west middle} {
 set row_west [expr {$first_site * $site_width}]
 set row_east [expr {($first_site + $row_sites) * $site_width}]
 create_blockage -soft -region [list $row_west 0 $row_east $event_bottom]
+set edge_strip_rows 8
+create_blockage -soft -region [list $row_west $event_top $row_east [expr {$event_top + $edge_strip_rows * $row_height}]]
 for {set index 0} {$index < 3} {incr index} {
   set channel_west [expr {($first_site + ($index + 1) * $event_sites + $index * $channel_sites) * $site_width}]
   create_blockage -soft -region [list $channel_west $event_bottom [expr {$channel_west + $channel_sites * $site_width}] $event_top]
