@@ -210,6 +210,49 @@ route took round came back long, as they had in the route stage, and its
 result would need the slew repair that makes the second round slow; the
 flow was not changed for it.
 
+Three more trials, edge-4, edge-8 and edge-16, put a soft placement
+blockage over the first 4, 8 or 16 rows above the partitions' top edge,
+along the whole row of partitions, and ran the top's floorplan, placement,
+tree and the route stage's global route, with its count of the nets that it
+holds through its repair, on the same netlist and on 10 threads as in run
+release-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rows kept clear
+     - after the tree, setup at ss / hold at ff (ns)
+     - global route: wire, overflow, extra iterations
+     - nets held (half perimeter, guide)
+   * - release-4
+     - none
+     - -0.015 / +0.051
+     - 3,165,795 um, 0, 15
+     - 182 (87 mm, 242 mm)
+   * - edge-4
+     - 4 (10.88 um)
+     - +0.208 / +0.057
+     - 3,126,624 um, 0, 15
+     - 158 (80 mm, 229 mm)
+   * - edge-8
+     - 8 (21.76 um)
+     - +0.054 / +0.052
+     - 3,059,197 um, 0, 18
+     - 124 (62 mm, 172 mm)
+   * - edge-16
+     - 16 (43.52 um)
+     - +0.183 / +0.050
+     - 3,114,570 um, 20, 50
+     - 132 (69 mm, 221 mm)
+
+Eight rows gave the fewest detoured nets and the least wire with no
+overflow. Commit b6d28c3 puts that strip into the top's floorplan and its
+floorplan check (which passes on edge-8's floorplan and fails on run
+release-4's, naming the missing strip). No layout with the strip has been
+routed in detail, so whether the second ECO round converges with it is not
+known.
+
 Trials release-4b and release-4d show that a net that an ECO round routes
 again in that region finds no room there, whether or not its neighbours'
 nets are routed again with it: the incremental global route reads every
@@ -237,6 +280,7 @@ pins' half perimeter plus 100 um (run release-4).
 The next steps, to be judged at global route by that count and by the track
 usage over x = 1,100 to 1,400 um before any detailed route:
 
+- a full run with the edge strip (trial edge-8 above), from synthesis;
 - the partitions' pin order, so that the pins that the sequencer and the
   configuration read do not all leave ``u_event1`` and ``u_event2`` next to
   their meeting;

@@ -657,3 +657,33 @@ router's total. Area is the placed standard-cell area with taps.
      - 0 after iteration 14
      - not read
      - 2026-12-27-release-5.rst
+   * - edge-4
+     - ``tsq_top``
+     - trial: soft blockage over the 4 rows along the partitions' top edge, to the route stage's global route, 10 threads; 158 nets held
+     - +0.208 (after the tree, estimates)
+     - 0
+     - +0.057 (ff, after the tree)
+     - 0
+     - not run
+     - not read
+     - 2026-12-27-release-5.rst
+   * - edge-8
+     - ``tsq_top``
+     - trial: as edge-4 with 8 rows; 124 nets held, 3.06 m of wire; the strip went into the floorplan (b6d28c3)
+     - +0.054 (after the tree, estimates)
+     - 0
+     - +0.052 (ff, after the tree)
+     - 0
+     - not run
+     - not read
+     - 2026-12-27-release-5.rst
+   * - edge-16
+     - ``tsq_top``
+     - trial: as edge-4 with 16 rows; 132 nets held
+     - +0.183 (after the tree, estimates)
+     - 0
+     - +0.050 (ff, after the tree)
+     - 20
+     - not run
+     - not read
+     - 2026-12-27-release-5.rst

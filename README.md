@@ -41,8 +41,12 @@ iteration), all of them above the meeting of `u_event1` and `u_event2`.
 Three trials beside it (the first round buffering routed slew, with and
 without the neighbours' nets, and a full reroute of the signal nets) and a
 placement at a lower density showed no way round that region within the
-ECO stage, and all were reverted or left out; the record lists the
-floorplan changes to judge next, at global route.
+ECO stage, and all were reverted or left out. Commit b6d28c3 then put a
+soft placement blockage over the eight rows along the partitions' top edge
+into the top's floorplan: judged at global route on the same netlist, the
+route stage held 124 detoured nets against 182, with 3.06 m of wire against
+3.17 m and no overflow. No layout with it has been routed in detail, so
+`make signoff` at the head builds a layout that no run has seen.
 
 Release 1.1 was judged as follows. Run release-3 took a clean checkout of
 commit f1725d7 through `make signoff` in one uninterrupted run of 4 hours
