@@ -269,6 +269,50 @@ proc find_by_escaped_name {kind name} {
 # Clock nets over the slew limit, in the first round, read on the route stage's extracted parasitics; see
 # clock_clone.tcl. Signal nets over it on their routed wire, in the second round; see routed_slew.tcl. Like
 # the balance, both come after the start of the incremental global route.
+# Tie cells against a neighbour inside their padding
+# The route stage's antenna rounds place diodes with repair_antennas, which does not keep the tie cells'
+# padding: in run release-6 diodes stood against the conb_1 cells u_buffer.u_bank0_col3.u_macro_73 and
+# u_buffer.u_bank1_col2.u_macro_86, and the first legalization of the first round stopped on the padding
+# check (DPL-0033). Each tie cell with another cell within one site of its sides is legalized again here,
+# with every other cell held, after the start of the incremental global route, which then routes its net
+# again; its nets are routed again in detail with the round's other changes.
+set tie_site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend row_cells [[$inst getBBox] yMin] $inst
+  }
+}
+set crowded_ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tie_cell} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other [dict get $row_cells [$box yMin]] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMax] > [$box xMin] - $tie_site && [$other_box xMin] < [$box xMax] + $tie_site} {
+      lappend crowded_ties $inst
+      break
+    }
+  }
+}
+if {[llength $crowded_ties]} {
+  set tie_statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $crowded_ties $inst] < 0} {
+      dict set tie_statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  dict for {name status} $tie_statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
+puts "eco: [llength $crowded_ties] tie cells legalized again for their padding: [join [lmap inst $crowded_ties {$inst getName}] {, }]"
+
 source flow/common/scan.tcl
 source flow/common/clock.tcl
 set clone_nets {}
@@ -636,7 +680,7 @@ foreach inst [expr {$eco_neighbours ? $placed : {}}] {
   }
 }
 set touched [dict create]
-foreach inst [concat $placed $rewired $neighbours] {
+foreach inst [concat $placed $rewired $neighbours $crowded_ties] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $clock_nets [$net getName]]} {
