@@ -265,8 +265,11 @@ router stalled in the first rows above the meeting of ``u_event1`` and
 same netlist, placement, tree and global route with the strip gave 124 signal
 nets routed over twice their pins' half perimeter plus 100 um of guide, against
 182 without it, 3.06 m of wire against 3.17 m, and no overflow; four rows gave
-158 nets, sixteen 132 nets and 20 overflows (runs/2026-12-27-release-5.rst). No
-layout with the strip has been routed in detail yet. Without them the placer
+158 nets, sixteen 132 nets and 20 overflows (runs/2026-12-27-release-5.rst). In
+run release-6, the first layout with the strip, the route stage's detailed router
+went from 25,876 markers to none at iteration 11, against 28,455 and iteration 14
+without it, and the first ECO round left 45 detoured nets against 101
+(runs/2026-12-27-release-6.rst). Without them the placer
 fills the channels with unrelated logic, and the global router overflows where the
 crossing nets enter. Logic in the south strip or between the partitions could
 reach band A only around the partitions.

@@ -8,7 +8,10 @@ Release 1.1 has three RTL defects of the top, which commit fa79381 mends
 and the specification lists under its changes since the freeze. No release
 carries the mends yet, because the new layout of the top has not been
 signed off: the second ECO round of runs release-4 and release-5 did not
-converge in the crowded middle of band A (runs/2026-12-27-release-5.rst).
+converge in the crowded middle of band A (runs/2026-12-27-release-5.rst),
+and run release-6, with a placement blockage along the partitions' top
+edge, had not finished its ECO stage when this was written
+(runs/2026-12-27-release-6.rst).
 
 - A write to ``A_OTHER`` or ``B_OTHER`` of the current level during a run
   can give one pair a mix of the old and the new value, so that pair can

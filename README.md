@@ -45,8 +45,14 @@ ECO stage, and all were reverted or left out. Commit b6d28c3 then put a
 soft placement blockage over the eight rows along the partitions' top edge
 into the top's floorplan: judged at global route on the same netlist, the
 route stage held 124 detoured nets against 182, with 3.06 m of wire against
-3.17 m and no overflow. No layout with it has been routed in detail, so
-`make signoff` at the head builds a layout that no run has seen.
+3.17 m and no overflow. Run release-6 (runs/2026-12-27-release-6.rst)
+builds the top with it from synthesis: its route stage took 37 minutes
+against 81 (no overflow, router to no marker at iteration 11), and its
+first ECO round, after commit 4cb4407 mended a stop on two tie cells that
+the route stage's diodes crowded, took 6.4 minutes and left 45 detoured
+nets against 101 and setup at -0.162 ns at ss. Its second round was routing
+when this status was written, so no layout of the head has been signed
+off.
 
 Release 1.1 was judged as follows. Run release-3 took a clean checkout of
 commit f1725d7 through `make signoff` in one uninterrupted run of 4 hours
