@@ -53,8 +53,15 @@ run on 10 threads, as the settings pin them.
        balance +196/-13 stages, predicted spread 0.326 ns; repair on
        estimates: setup +0.078 ns at ss, hold +0.051 ns at ff; 448 buffers
        added (22 for hold), 312 cells resized, 13 buffers removed; 3,213
-       nets routed again (release-4: 3,545). Router: 6,634 markers after
-       iteration 1 (release-4: 11,866)
+       nets routed again (release-4: 3,545). The first session's router
+       stopped on a pin without an access point
+       (``u_regs.g_level[3].branch_b[13]_reg/RESET_B``, net ``net21641``),
+       and the round started again in a new session at about 23:07 UTC with
+       that net routed again. That router: 6,630 markers after iteration 1
+       (23:12), 1,988 after iteration 5, 725 after 9, 276 after 11, 73
+       after 14 and 64 after 16 (23:40), each iteration 1 to 3 minutes; 130
+       after iteration 17, at 23:40 UTC (release-4: 11,866 after iteration
+       1, 971 after 14, 271 after 22 and 23)
 
 What was not run
 ----------------

@@ -689,11 +689,11 @@ router's total. Area is the placed standard-cell area with taps.
      - 2026-12-27-release-5.rst
    * - release-6
      - ``tsq_top``
-     - the floorplan with the partitions' edge strip (b6d28c3), top from synthesis on release-4's partition build; route 37 min, router to none at iteration 11; first ECO round stopped on crowded tie cells, mended (4cb4407), then 6.4 min; second round routing at the time of the record; no sign-off run of the top
+     - the floorplan with the partitions' edge strip (b6d28c3), top from synthesis on release-4's partition build; route 37 min, router to none at iteration 11; first ECO round stopped on crowded tie cells, mended (4cb4407), then 6.4 min; second round routing at the time of the record (restarted once on a pin without an access point); no sign-off run of the top
      - -0.162 (ECO round 1, extracted)
      - -0.572
      - +0.040 (ff, ECO round 1)
      - 0
-     - 0 in the route stage and round 1
+     - 0 in the route stage and round 1; 64 after iteration 16 of round 2
      - not read
      - 2026-12-27-release-6.rst

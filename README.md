@@ -51,8 +51,9 @@ against 81 (no overflow, router to no marker at iteration 11), and its
 first ECO round, after commit 4cb4407 mended a stop on two tie cells that
 the route stage's diodes crowded, took 6.4 minutes and left 45 detoured
 nets against 101 and setup at -0.162 ns at ss. Its second round was routing
-when this status was written, so no layout of the head has been signed
-off.
+when this status was written (64 markers after iteration 16, each
+iteration 1 to 3 minutes, against 971 after iteration 14 in run
+release-4), so no layout of the head has been signed off.
 
 Release 1.1 was judged as follows. Run release-3 took a clean checkout of
 commit f1725d7 through `make signoff` in one uninterrupted run of 4 hours
