@@ -285,6 +285,22 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 ECO_ROUND_SCRIPTS := flow/tsq_top/detours.py flow/tsq_top/eco.tcl flow/tsq_top/clock_balance.tcl flow/tsq_top/clock_clone.tcl \
   flow/tsq_top/useful_skew.tcl flow/tsq_top/routed_slew.tcl flow/tsq_top/eco_round.sh
 
+# A round's stamp holds its switches beside the hashes of its inputs, so that a round runs again when they
+# change: $(call eco_stamp,files,switches)
+define eco_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "switches $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+ECO_SWITCHES_eco := ECO_CLOCK_CLONES=1 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=0
+ECO_SWITCHES_eco_final := ECO_CLOCK_CLONES=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 ECO_USEFUL_SKEW=1 \
+  ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0
+ECO_SWITCHES_eco_timing := ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=timing ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1 \
+  ECO_NEIGHBOURS=0
+ECO_SWITCHES_eco_last := ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 \
+  ECO_NEIGHBOURS=0 ECO_SLEW_DRIVER=1 ECO_ANTENNA_SPLIT=$(TOP)/reports/eco_timing_antennas.txt
+
 # One round: prefix, input and output checkpoints, switches
 define eco_round
 	$(call run,$(1)_detours,$(TOP),ODB=$(TOP)/$(2).odb OUTPUT=$(TOP)/reports/$(1)_detours.txt $(OPENROAD_PYTHON) flow/tsq_top/detours.py)
@@ -302,40 +318,42 @@ endef
 # routed again, and clock nets over the slew limit split between their buffer and a copy beside it; no
 # balance and no repair, since placement estimates read the tree's long upper nets up to 0.6 ns early
 $(TOP)/stamps/eco: FORCE $(TOP)/5_route.odb
-	$(call stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
+	$(call eco_stamp,$(TOP)/5_route.odb $(EVENT_VIEWS) $(TOP_SDC) flow/tsq_top/names.tcl $(ECO_ROUND_SCRIPTS) $(TOP_COMMON),$(ECO_SWITCHES_eco))
 
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	$(call run,eco_names,$(TOP),$(TOP_ENV) $(OPENROAD) flow/tsq_top/names.tcl)
 	$(call run,eco_extract_slow,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=slow $(OPENROAD) flow/common/extract.tcl)
 	$(call run,eco_extract_fast,$(TOP),$(TOP_ENV) STAGE=5_1_named CORNER=fast $(OPENROAD) flow/common/extract.tcl)
-	$(call eco_round,eco,5_1_named,5_2_eco,ECO_CLOCK_CLONES=1 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=0)
+	$(call eco_round,eco,5_1_named,5_2_eco,$(ECO_SWITCHES_eco))
 
 # Second round: the clock balance, useful skew for the last setup misses, buffers for the slew misses that
 # only routed wires show, and the slew, setup and hold repair
 $(TOP)/stamps/eco_final: FORCE $(TOP)/5_2_eco.odb
-	$(call stamp,$(TOP)/5_2_eco.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
+	$(call eco_stamp,$(TOP)/5_2_eco.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON),$(ECO_SWITCHES_eco_final))
 
 $(TOP)/5_3_eco_final.odb: $(TOP)/stamps/eco_final
-	$(call eco_round,eco_final,5_2_eco,5_3_eco_final,ECO_CLOCK_CLONES=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0)
+	$(call eco_round,eco_final,5_2_eco,5_3_eco_final,$(ECO_SWITCHES_eco_final))
 
-# Third round: hold repair alone, on the second round's extracted result, whose clock balance moved
-# leaves that its repair could read only on estimates, and buffers for the slew misses of the nets that
-# the second round routed again; no balance, no sizing, no setup repair, so that few nets are routed again
-$(TOP)/stamps/eco_hold: FORCE $(TOP)/5_3_eco_final.odb
-	$(call stamp,$(TOP)/5_3_eco_final.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
+# Third round: setup and hold repair, with useful skew, on the second round's extracted result, whose clock
+# balance moved leaves that its repair could read only on estimates (run release-6: the configuration read
+# path, read there at +0.078 ns at ss, came out at -0.238 ns extracted), and buffers for the slew misses of
+# the nets that the second round routed again; no balance and no slew repair, so that few nets are routed
+# again
+$(TOP)/stamps/eco_timing: FORCE $(TOP)/5_3_eco_final.odb
+	$(call eco_stamp,$(TOP)/5_3_eco_final.odb $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON),$(ECO_SWITCHES_eco_timing))
 
-$(TOP)/5_4_eco_hold.odb: $(TOP)/stamps/eco_hold
-	$(call eco_round,eco_hold,5_3_eco_final,5_4_eco_hold,ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=hold ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0)
+$(TOP)/5_4_eco_timing.odb: $(TOP)/stamps/eco_timing
+	$(call eco_round,eco_timing,5_3_eco_final,5_4_eco_timing,$(ECO_SWITCHES_eco_timing))
 
 # Fourth round: the last slew misses and antenna pins, on the third round's extracted result. Buffers for
 # routed slew as before, but beside a driver that is itself too weak for its load, and a buffer halfway
 # to each gate pin that still breaks an antenna rule after the third round's diodes; no repair, no clock
 # change
-$(TOP)/stamps/eco_last: FORCE $(TOP)/5_4_eco_hold.odb
-	$(call stamp,$(TOP)/5_4_eco_hold.odb $(TOP)/reports/eco_hold_antennas.txt $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON))
+$(TOP)/stamps/eco_last: FORCE $(TOP)/5_4_eco_timing.odb
+	$(call eco_stamp,$(TOP)/5_4_eco_timing.odb $(TOP)/reports/eco_timing_antennas.txt $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON),$(ECO_SWITCHES_eco_last))
 
 $(TOP)/5_5_eco_last.odb: $(TOP)/stamps/eco_last
-	$(call eco_round,eco_last,5_4_eco_hold,5_5_eco_last,ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0 ECO_SLEW_DRIVER=1 ECO_ANTENNA_SPLIT=$(TOP)/reports/eco_hold_antennas.txt)
+	$(call eco_round,eco_last,5_4_eco_timing,5_5_eco_last,$(ECO_SWITCHES_eco_last))
 
 # Fill, checks, database, DEF, netlist and GDS with the partitions' and SRAMs' layouts merged in, then
 # parasitics at every corner, timing in both modes and the picture

@@ -510,14 +510,18 @@ and the paths into them short of hold at ff.
 - It repairs slew, setup (0.1 ns margin) and hold (0.05 ns margin).
 
 The third round reads the second's extracted result, on which every stage
-that the balance moved is routed. It repairs hold alone (0.05 ns margin),
-buffers the signal nets whose routed slew at ss is again over 0.475 ns, as
-the second round does, and routes the still detoured signal nets again; it
-neither sizes cells nor changes the clock tree, so that few nets are routed
-again. In run top-route-8h, whose ECO stage had no third round, a path that
-the second round's hold repair read at +0.059 ns at ff, on estimates of the
-new stages, ended at -0.067 ns, and a partition input net that it routed
-again went from 0.35 to 0.90 ns of slew at ss.
+that the balance moved is routed. It gives useful skew as the second round
+does, repairs setup (0.1 ns margin) and hold (0.05 ns margin), buffers the
+signal nets whose routed slew at ss is again over 0.475 ns, as the second
+round does, and routes the still detoured signal nets again; it neither
+repairs slew nor changes the balance, so that few nets are routed again. The
+second round's repair reads the balance's new stages on estimates: in run
+top-route-8h, whose ECO stage had no third round, a path that the second
+round's hold repair read at +0.059 ns at ff ended at -0.067 ns, and a
+partition input net that it routed again went from 0.35 to 0.90 ns of slew
+at ss; in run release-6, whose third round repaired hold alone, the
+configuration read path that the second round's repair read at +0.078 ns at
+ss ended at -0.238 ns.
 
 The fourth round reads the third's extracted result and changes only the
 nets that are still over a limit. It buffers routed slew as the second and

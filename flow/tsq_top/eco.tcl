@@ -3,16 +3,19 @@ source flow/common/session.tcl
 source flow/tsq_top/settings.tcl
 
 # Rounds
-# The Makefile runs this script three times, with the switches below. The first round starts from the route
+# The Makefile runs this script four times, with the switches below. The first round starts from the route
 # stage's named database: it routes the detoured nets again and splits the slow clock nets (clock_clone.tcl),
 # with no balance and no repair. The second starts from the first's routed and extracted result, so that
 # the balance and the repair read every net that they do not change on extracted parasitics: in run
 # top-route-8d, whose single round balanced, repaired and routed again about 10,000 nets on placement
 # estimates, the routed config read path came out 0.30 ns worse than the repair had read it. The third
-# starts from the second's extracted result and repairs hold alone, with buffers for the slew misses of
-# the nets that the second routed again: in run top-route-8h the second round's balance stages were read
-# on estimates by its hold repair (a path read +0.059 ns ended at -0.067 ns at ff), and a partition input
-# net that it routed again came out at 0.90 ns of slew at ss against 0.35 ns before. Each round
+# starts from the second's extracted result and repairs setup and hold, with useful skew and buffers for
+# the slew misses of the nets that the second routed again, but neither balances nor repairs slew: the
+# second round's repair reads its balance stages on estimates, so that in run top-route-8h a hold path
+# read +0.059 ns ended at -0.067 ns at ff, and in run release-6 the config read path read +0.078 ns at ss
+# ended at -0.238 ns; and a partition input net that the second round routed again came out at 0.90 ns
+# of slew at ss against 0.35 ns before (top-route-8h). The fourth starts from the third's extracted result
+# and buffers the last slew misses and antenna pins alone (routed_slew.tcl). Each round
 # writes its reports under its own prefix, and the balance's padding stages under a pass number (the tree
 # stage's are pass 0 and 1).
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_1_named"}]
@@ -21,12 +24,14 @@ set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "ec
 set balance_pass [expr {[info exists ::env(ECO_BALANCE_PASS)] ? $::env(ECO_BALANCE_PASS) : 2}]
 set clock_clones [expr {[info exists ::env(ECO_CLOCK_CLONES)] && $::env(ECO_CLOCK_CLONES)}]
 set eco_balance [expr {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)}]
-# ECO_REPAIR: 1 for the slew, setup and hold repair, hold for the hold repair alone, 0 for none
+# ECO_REPAIR: 1 for the slew, setup and hold repair, timing for the setup and hold repair without the slew
+# repair, hold for the hold repair alone, 0 for none
 set eco_repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
-if {$eco_repair_mode ni {0 1 hold}} {
-  error "ECO_REPAIR is $eco_repair_mode, not 0, 1 or hold"
+if {$eco_repair_mode ni {0 1 timing hold}} {
+  error "ECO_REPAIR is $eco_repair_mode, not 0, 1, timing or hold"
 }
 set eco_repair [expr {$eco_repair_mode eq "1"}]
+set eco_setup_repair [expr {$eco_repair_mode in {1 timing}}]
 set eco_hold_repair [expr {$eco_repair_mode ne "0"}]
 set useful_skew [expr {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)}]
 set routed_slew [expr {[info exists ::env(ECO_ROUTED_SLEW)] && $::env(ECO_ROUTED_SLEW)}]
@@ -328,7 +333,7 @@ read_extracted_parasitics [lsort -unique [concat [dict keys $detour_nets] $clone
 # Stages of the tree's padding go in or out where the routed tree came early or late; see clock_balance.tcl.
 source flow/tsq_top/clock_balance.tcl
 
-# Useful skew for the last setup misses, in the second round; see useful_skew.tcl
+# Useful skew for the last setup misses, in the second and third rounds; see useful_skew.tcl
 set skew_nets {}
 set skew_cells [dict create]
 if {$useful_skew} {
@@ -522,7 +527,7 @@ if {$eco_repair} {
 # Setup and hold repair
 # Removing a buffer merges two nets whose global routes need not meet, and the router then stopped the
 # stage with GRT-0703 (run top-route-5c), so setup repair sizes, buffers and clones but removes nothing.
-if {$eco_repair} {
+if {$eco_setup_repair} {
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
 }
 unset_dont_use $delay_cells

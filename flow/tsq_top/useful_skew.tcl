@@ -1,4 +1,4 @@
-# Useful skew for the last setup misses, sourced by the ECO stage's second round ahead of its repair
+# Useful skew for the last setup misses, sourced by the ECO stage's second and third rounds ahead of their repair
 #
 # The configuration read path, from u_config_ctrl.reg_address through the read multiplexer of every
 # level's registers to u_config_ctrl.access_read_data, has 11.2 ns of logic at ss; a repair that read all
