@@ -25,12 +25,23 @@ puts $skew_report "# registers moved one clkbuf_8 stage later, read at ss on the
 puts $skew_report "setup_margin_ns $skew_margin"
 puts $skew_report "outgoing_room_ns $skew_room"
 
+# get_property gives a pin's slack in the SDC's unit (ns) already. Converted once more, as up to run
+# release-6b, each slack came out 1e9 times too large, so that the margin and the room tested against 0:
+# only registers with a negative slack moved, and any positive outgoing slack passed. A finite slack
+# beyond 1,000 ns either way, which no path of this design can have, now stops the stage.
 proc skew_pin_slack {name side} {
   set pins [get_pins -quiet $name]
   if {![llength $pins]} {
     return ""
   }
-  return [sta::time_sta_ui [get_property $pins slack_$side]]
+  set slack [get_property $pins slack_$side]
+  if {![string is double -strict $slack]} {
+    error "slack_$side of $name reads '$slack', not a number"
+  }
+  if {abs($slack) > 1e3 && abs($slack) < 1e20} {
+    error "slack_$side of $name reads $slack ns, beyond 1,000 ns: a unit error"
+  }
+  return $slack
 }
 
 sta::worst_slack_cmd max
