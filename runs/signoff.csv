@@ -21,16 +21,16 @@ tsq_top,bench_drain_entries_per_cycle,1
 tsq_top,bench_drain_latency_cycles,4
 tsq_top,bench_eval_samples_per_cycle,2
 tsq_top,bench_trig_out_latency_cycles,6
-tsq_top,cell_area_um2,346006
+tsq_top,cell_area_um2,340558
 tsq_top,core_area_um2,4.99698e+06
 tsq_top,die_area_um2,4.99698e+06
-tsq_top,excepted_endpoints,324
+tsq_top,excepted_endpoints,323
 tsq_top,exceptions,15
-tsq_top,hold_slack_ns,0.059532
+tsq_top,hold_slack_ns,0.051214
 tsq_top,max_delays_ns,12.2
 tsq_top,period_ns,12.2
-tsq_top,power_mw,145.384
-tsq_top,setup_slack_ns,0.062267
-tsq_top,synth_cells,18531
-tsq_top,timed_endpoints,16217
-tsq_top,wire_length_um,2.66822e+06
+tsq_top,power_mw,147.361
+tsq_top,setup_slack_ns,0.017641
+tsq_top,synth_cells,18721
+tsq_top,timed_endpoints,16664
+tsq_top,wire_length_um,2.44841e+06
