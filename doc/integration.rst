@@ -9,6 +9,15 @@ south edge and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros above them.
 The ports and registers are given in the interface description, section
 Top-level ports, and the floorplan in the floorplan description.
 
+Release 1.2 is handed off from run release-6c, with both levels SIGNOFF
+PASS in one ``make signoff`` (runs/2026-12-28-release-6b.rst, release notes
+section Release 1.2). It carries three mends of the top's RTL and a soft
+placement blockage along the partitions' top edge; no port, pin, outline,
+macro place, power strap or constraint changed, so the ports, pins and
+budgets are release 1.0's. Its timing, clock and drop figures are in the
+release notes and its run record; the figures in these notes were not read
+again on its hand-off folder.
+
 Release 1.1 is handed off from run release-3, a clean ``make signoff``
 from an empty build folder, with both levels SIGNOFF PASS under the release
 bars (runs/2026-12-26-release-3.rst, release notes section Release 1.1). Between
@@ -519,6 +528,11 @@ integrator must check these again on the new top:
 
 State of the hand-off
 ---------------------
+
+The views of release 1.2 come from run release-6c, which is signed off at
+both levels: setup +0.018 ns at ss, hold +0.051 ns at ff, no pin over the
+slew limit, routing, antenna, DRC and LVS clean, skew 0.424 ns, no pending
+item.
 
 The views of release 1.1 come from run release-3, which is signed off at
 both levels: setup +0.062 ns at ss, hold +0.060 ns at ff, no pin over the

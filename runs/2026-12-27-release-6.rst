@@ -72,3 +72,6 @@ sign-off run of this layout had not run. runs/signoff.csv is unchanged, so
 it holds run release-3's figures. The session's stop ends the run; its
 build folder keeps the route stage's database, from which ``make`` can go on
 while the stage stamps hold.
+
+The build folder survived the stop, and the run went on from the second
+ECO round in the next session: runs/2026-12-28-release-6b.rst.

@@ -689,11 +689,31 @@ router's total. Area is the placed standard-cell area with taps.
      - 2026-12-27-release-5.rst
    * - release-6
      - ``tsq_top``
-     - the floorplan with the partitions' edge strip (b6d28c3), top from synthesis on release-4's partition build; route 37 min, router to none at iteration 11; first ECO round stopped on crowded tie cells, mended (4cb4407), then 6.4 min; second round routing at the time of the record (restarted once on a pin without an access point); no sign-off run of the top
-     - -0.162 (ECO round 1, extracted)
-     - -0.572
-     - +0.040 (ff, ECO round 1)
+     - the floorplan with the partitions' edge strip (b6d28c3), top from synthesis on release-4's partition build; route 37 min, router to none at iteration 11; first ECO round stopped on crowded tie cells, mended (4cb4407), then 6.4 min; second round, continued in the next session, 49.5 min, router to none after iteration 21; finished with its own flow; trial sign-off (no lock, no partition run beside it) SIGNOFF FAIL on slack, lvs, levels and record
+     - -0.240 (sign-off trial -0.23997)
+     - -0.806
+     - +0.051 (ff)
      - 0
-     - 0 in the route stage and round 1; 64 after iteration 16 of round 2
-     - not read
-     - 2026-12-27-release-6.rst
+     - 0 in every round; trial drc passed
+     - 333,068 (cell area)
+     - 2026-12-27-release-6.rst, 2026-12-28-release-6b.rst
+   * - release-6b
+     - ``tsq_top``
+     - release-6's build after the second ECO round, third round with setup repair and useful skew (0f5d9f0), fourth round, finish, abstract; trial sign-off slack passed, lvs, levels and record failed as above
+     - +0.018 (sign-off trial +0.017641)
+     - 0
+     - +0.051 (ff)
+     - 0
+     - 0 in every round
+     - 333,178 (cell area)
+     - 2026-12-28-release-6b.rst
+   * - release-6c
+     - ``tsq_top``
+     - release-6's build after the first ECO round, rounds two to four with the mended useful skew (1712010), finish, abstract; databases byte for byte those of release-6b; make signoff at d662242: both levels SIGNOFF PASS (28 and 31 checks), every project check PASS; release 1.2
+     - +0.017641 (sign-off)
+     - 0
+     - +0.051214 (ff, sign-off)
+     - 0
+     - 0 in every round
+     - 333,178 (cell area)
+     - 2026-12-28-release-6b.rst

@@ -11,86 +11,74 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run release-3 (runs/2026-12-26-release-3.rst),
+The picture is the routed top of run release-6c (runs/2026-12-28-release-6b.rst),
 drawn by the finish stage's picture step, with the four partitions along the
 south edge and the eight SRAMs above them. The dense patch between the two
-SRAMs of the lowest row is the sequencer slot.
+SRAMs of the lowest row is the sequencer slot; the band along the
+partitions' top edge is kept free of cells by the floorplan's soft blockage
+(doc/floorplan.rst, section Placement).
 
-**Status: release 1.1 (run release-3) is the signed-off release, and its
-RTL predates three mends of the top's RTL at commit fa79381. The head
-carries those mends and is not signed off: the second ECO round of its new
-layout did not converge in the crowded middle of band A in runs release-4
-and release-5, so no sign-off run of the head's top exists and `make
-signoff` at the head has not been seen to pass.** The mends are listed in the specification's
-changes since the freeze: the flag fields of `A_OTHER` and `B_OTHER` are
-registered in stage 4 beside the condition terms, the pair in stage 5 at a
-`CTRL.CLEAR` falls before it, and the crossing's read data register keeps
-its value through the sample reset. The bench has a test for each, which
-fails on the RTL before the mends and passes after them. At commit
-cacc58b the sign-off command's design, bench, coverage and mutant checks
-passed for the top (lines 100%, branches 98.1%, 30 of 30 and 20 of 20
-mutants), and `tsq_event` was judged SIGNOFF PASS (27 checks) on the
-partition build of run release-4, whose layout is unchanged. The head's
-one later RTL change (commit d039872, for Icarus) gives the same
-synthesized netlist, and the landing test passed on it. Runs release-4
-and release-5 are in runs/2026-12-27-release-4.rst and
-runs/2026-12-27-release-5.rst. Run release-5 took up release-4's build at
-the second ECO round, which repeated release-4's marker counts and then
-stalled at 271 markers after iterations 22 and 23 (6 to 25 minutes an
-iteration), all of them above the meeting of `u_event1` and `u_event2`.
-Three trials beside it (the first round buffering routed slew, with and
-without the neighbours' nets, and a full reroute of the signal nets) and a
-placement at a lower density showed no way round that region within the
-ECO stage, and all were reverted or left out. Commit b6d28c3 then put a
-soft placement blockage over the eight rows along the partitions' top edge
-into the top's floorplan: judged at global route on the same netlist, the
-route stage held 124 detoured nets against 182, with 3.06 m of wire against
-3.17 m and no overflow. Run release-6 (runs/2026-12-27-release-6.rst)
-builds the top with it from synthesis: its route stage took 37 minutes
-against 81 (no overflow, router to no marker at iteration 11), and its
-first ECO round, after commit 4cb4407 mended a stop on two tie cells that
-the route stage's diodes crowded, took 6.4 minutes and left 45 detoured
-nets against 101 and setup at -0.162 ns at ss. Its second round was routing
-when this status was written (64 markers after iteration 16, each
-iteration 1 to 3 minutes, against 971 after iteration 14 in run
-release-4), so no layout of the head has been signed off.
+**Status: release 1.2 (run release-6c, doc/release.rst) is the signed-off
+release.** It carries the three mends of the top's RTL (commit fa79381),
+which the specification lists under its changes since the freeze: the flag
+fields of `A_OTHER` and `B_OTHER` are registered in stage 4 beside the
+condition terms, the pair in stage 5 at a `CTRL.CLEAR` falls before it,
+and the crossing's read data register keeps its value through the sample
+reset. The bench has a test for each, which fails on the RTL before the
+mends and passes after them.
 
-Release 1.1 was judged as follows. Run release-3 took a clean checkout of
-commit f1725d7 through `make signoff` in one uninterrupted run of 4 hours
-27 minutes, from an empty build folder and an empty home directory
-(runs/2026-12-26-release-3.rst). The sign-off command judged tsq_event
-SIGNOFF PASS (27 checks passed) and tsq_top SIGNOFF FAIL with 29 checks
-passed and record failed: runs/signoff.csv held run closure-1's figures,
-and the excepted endpoint count was 324 against 323. Every other check of
-the top and every project check passed (flat timing setup +0.062 ns at ss,
-hold +0.060 ns at ff). `signoff run signoff/tsq_top.toml --record` on the
-same build then gave SIGNOFF PASS with 29 checks passed and wrote
-runs/signoff.csv (commit 37ce3e6), and on a clean checkout of 37ce3e6
-`make handoff` and `signoff run --release` passed on both levels. Release
-1.1 (doc/release.rst) is cut from that run. The figures in the table below
-are run release-3's unless the row says otherwise.
+`make signoff` at commit d662242, in the build folder of run release-6c,
+judged `tsq_event` SIGNOFF PASS (28 checks passed) and `tsq_top` SIGNOFF
+PASS (31 checks passed), and every project check passed: flat timing (setup +0.018 ns at ss,
+hold +0.051 ns at ff, in `func` and `shift`), the clock figures (skew
+0.424 ns, insertion delay 5.315 ns, tap spread 17.7 ps), the hold-buffer
+share (0.79%), the SRAM read window (an estimate), the scan shift
+simulation of both levels, the top's floorplan check and the self-tests of
+those checks. It took 27 minutes, since every stage's stamp held.
+The build folder was not empty at the start: run release-6 built the top
+from synthesis on run release-4's partition build, whose stamps held, and
+the layout was finished over two sessions, as runs/2026-12-27-release-6.rst
+and runs/2026-12-28-release-6b.rst record. `make signoff` from an empty
+build folder has not been run at the head; run release-3's took 4 hours 27
+minutes.
 
-Since release 1.1 the top's flow has been made repeatable (design review
-G7, still open, runs/2026-12-27-repeat-1.rst), and two causes of run
-repeat-1's misses were mended in the flow at commit 76e717f: the route
-stage holds detoured nets through its repair, so that no repeaters are
-placed along a detour, and the ECO rounds keep the diodes that they place
-on clock nets. The tool writes the congestion markers of the ECO stage's
-incremental global routes into files named after a database handle in the
-checkout's root (two in run release-4, untracked), and the report files
-that the scripts name are never written. The handle strings suggest that
-the router keeps the file name as a pointer into a string that Tcl has
-freed by then. This was reasoned from the names and not confirmed in the
-tool's source.
+The new layout needed two changes to the top's floorplan and ECO stage
+since release 1.1. A soft placement blockage over the eight rows along the
+partitions' top edge (commit b6d28c3) let the second ECO round converge,
+where in runs release-4 and release-5 it stalled at 271 markers above the
+meeting of `u_event1` and `u_event2` (runs/2026-12-27-release-5.rst). And
+the third ECO round now repairs setup with useful skew as well as hold, on
+the second round's extracted result (commit 0f5d9f0): the second round's
+repair read the configuration read path at +0.078 ns on estimates, and it
+came out at -0.238 ns once routed. Commit 1712010 mends the useful skew's
+reading of slacks, which were 1e9 times too large; the layout came out the
+same byte for byte.
 
-Earlier runs: run release-1, the clean run of release 1.0 at commit
-03c64d3, judged the top SIGNOFF FAIL on hold at ff (-0.027 ns) and 38 slew
-pins (runs/2026-12-26-release-1.rst). Run release-2, a clean run of commit
-5b24daa with the three-round ECO stage, left 26 slew pins at ss
-(runs/2026-12-26-release-2.rst). Run closure-1, with the fourth ECO round
-and a build folder carried over from release-2 through the route stage,
-gave the first SIGNOFF PASS of the top, with `--record`
-(runs/2026-12-26-closure-1.rst).
+Known weaknesses, each written down in the run records:
+
+- Setup at ss holds +0.018 ns of slack, on the configuration read path
+  into six bits of `u_config_ctrl.access_read_data`, which the third
+  round moved behind useful-skew stages.
+- Design review G7 stays open: top synthesis gives another, equivalent
+  netlist in about one run in ten, and top placement on 10 threads does not
+  repeat exactly (runs/2026-12-27-repeat-1.rst), so a rebuild from an empty
+  build folder may give another layout. The ECO rounds themselves repeated
+  byte for byte in runs release-6b and release-6c.
+- The tool writes the congestion markers of the ECO stage's incremental
+  global routes into files named after a database handle in the checkout's
+  root, and the report files that the scripts name are never written. The
+  handle strings suggest that the router keeps the file name as a pointer
+  into a string that Tcl has freed by then; this was reasoned from the
+  names and not confirmed in the tool's source.
+
+Release 1.1 (run release-3, commit 37ce3e6) was the signed-off release
+before the mends; doc/release.rst keeps its record. Earlier runs: run
+release-1, the clean run of release 1.0 at commit 03c64d3, judged the top
+SIGNOFF FAIL on hold at ff (-0.027 ns) and 38 slew pins
+(runs/2026-12-26-release-1.rst). Run release-2 left 26 slew pins at ss
+(runs/2026-12-26-release-2.rst). Run closure-1 gave the first SIGNOFF PASS
+of the top (runs/2026-12-26-closure-1.rst). Runs release-4 and release-5,
+the first layouts with the mends, did not converge in the second ECO round.
 
 ## Targets
 
@@ -99,23 +87,23 @@ gave the first SIGNOFF PASS of the top, with `--record`
 | bench throughput | at least 2.0 evaluated samples a cycle | 2.0 | signoff bench, run `test=workload` |
 | drain throughput | one entry a cycle | 1.0 | signoff bench, run `test=workload` |
 | trig_out latency | at most 7 cycles | 6 | signoff bench, run `test=latency` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
-| coverage | 90% of lines and branches | top 100% and 98.1%, partition 100% and 100% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, release-6c |
+| coverage | 90% of lines and branches | top 100% and 98.1%, partition 100% and 100% | signoff coverage, release-6c |
 | partition cells | about 14,000 (ceiling 28,000) | 13,668 at synthesis | event-eco-1 |
 | partition utilization | 54% at the start | 54.0% at floorplan | event-eco-1 |
 | outline | 1.2:1 | 2,449.5 by 2,040.0 um (1.20:1), derived in the specification | doc/floorplan.rst |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, with the release bars too (setup +0.118 ns at ss, hold +0.066 ns at ff, IR drop 0.021%, 8.26 mW) | release-1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed in `make signoff` at d662242 (setup +0.118 ns at ss, hold +0.066 ns at ff, 8.26 mW); with the release bars too in release-1 (IR drop 0.021%) | release-6c (partition build of release-4, layout unchanged since release-1) |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | release-1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with `--record` on the build of `make signoff`; in `make signoff` itself SIGNOFF FAIL on record alone (excepted endpoints 324 against 323) | release-3 (commit f1725d7, empty build folder) |
-| top global route | no overflow | 0, 3.21 m of wire | release-3 |
-| top routing | clean | sign-off's routing (32,670 signal nets, no open, short or rule violation), antenna (no net), DRC (236 rules) and LVS clean; the route stage's detailed router went from 32,384 markers to none at iteration 22, and each ECO round's router ended with none | release-3 |
-| setup and hold, flat, extracted | met | setup +0.062 ns at ss, hold +0.060 ns at ff, in `func` and `shift`; hold +0.369 ns at ss | release-3, flat timing |
-| tap spread at ss | at most 150 ps | 10.0 ps | release-3, clock figures |
-| insertion delay | at most 6.0 ns | 5.174 ns, at an SRAM clock pin | release-3, clock figures |
-| skew | at most 0.7 ns | 0.408 ns; top registers 4.766 to 5.154 ns, SRAM pins 4.809 to 5.174 ns, partition registers 4.825 to 5.068 ns (an estimate, typical SRAM view) | release-3, clock figures |
-| hold buffers | under 8% of cell area | 0.72% of the design (0.92% of the top) | release-3, hold-buffer share |
-| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins (release-1); top 0.601% (10.8 mV, VPWR) at 145.4 mW, with each SRAM at its Liberty power and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | release-3, signoff ir |
-| scan chains | every flip-flop, flushed | all 12 chains of the top and the partition's chains pass in the final netlists, the partitions' chains through the `test_mode` gate | release-1, scan shift simulation |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in `make signoff` at commit d662242, its record compared with the figures that `--record` wrote on the same build | release-6c |
+| top global route | no overflow | 0, 3.06 m of wire | release-6 (route stage of release-6c's build) |
+| top routing | clean | sign-off's routing (32,478 signal nets, no open, short or rule violation), antenna (no net), DRC (236 rules) and LVS clean; the route stage's detailed router went from 25,876 markers to none at iteration 11, and each ECO round's router ended with none | release-6c |
+| setup and hold, flat, extracted | met | setup +0.018 ns at ss, hold +0.051 ns at ff, in `func` and `shift`; hold +0.359 ns at ss | release-6c, flat timing |
+| tap spread at ss | at most 150 ps | 17.7 ps | release-6c, clock figures |
+| insertion delay | at most 6.0 ns | 5.315 ns, at `u_config_ctrl.access_read_data[4]_reg`, behind a useful-skew stage | release-6c, clock figures |
+| skew | at most 0.7 ns | 0.424 ns; top registers 4.892 to 5.315 ns, SRAM pins 4.962 to 5.255 ns, partition registers 4.995 to 5.249 ns (an estimate, typical SRAM view) | release-6c, clock figures |
+| hold buffers | under 8% of cell area | 0.79% of the design (1.11% of the top) | release-6c, hold-buffer share |
+| static IR drop | 3% (top 2%, partition 1%) | partition 0.021% over its own pins (release-1); top 0.583% (10.5 mV, VGND) and 0.574% (10.3 mV, VPWR) at 147.4 mW, with each SRAM at its Liberty power and each partition at its own run's 8.256 mW (an estimate, typical SRAM view) | release-6c, signoff ir |
+| scan chains | every flip-flop, flushed | all 12 chains of the top and the partition's chains pass in the final netlists, the partitions' chains through the `test_mode` gate | release-6c, scan shift simulation |
 
 ## Layout of the repository
 
