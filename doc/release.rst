@@ -1,26 +1,136 @@
 STRUVITE-TSQ releases
 =====================
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-Release 1.1 has three RTL defects of the top, which commit fa79381 mends
-and the specification lists under its changes since the freeze. No release
-carries the mends yet, because the new layout of the top has not been
-signed off: the second ECO round of runs release-4 and release-5 did not
-converge in the crowded middle of band A (runs/2026-12-27-release-5.rst),
-and run release-6, with a placement blockage along the partitions' top
-edge, had not finished its ECO stage when this was written
-(runs/2026-12-27-release-6.rst).
+Release 1.2 hands ``tsq_top`` to chip integration signed off, with the
+three mends of the top's RTL since release 1.1 (commit fa79381). The
+release is the layout of run release-6c (runs/2026-12-28-release-6b.rst).
+The release commit is d662242, at which ``make signoff``, ``make handoff``
+and ``signoff run --release`` ran in that run's build folder; later commits
+add the documents and run records that describe it.
 
-- A write to ``A_OTHER`` or ``B_OTHER`` of the current level during a run
-  can give one pair a mix of the old and the new value, so that pair can
-  store or take a branch that neither value gives.
-- A ``CTRL.CLEAR`` while the FIFO is full and dropping leaves ``DROPS`` at 1
-  or 2 and ``OVERFLOW`` set, and can drop sample 1 of the pair at the CLEAR
-  for want of room that the CLEAR has just made.
-- A read whose acknowledge is on its way to ``hclk`` when ``smp_rst_n``
-  asserts can end OKAY with 0.
+Changes since release 1.1:
+
+- RTL (commit fa79381, listed in the specification's changes since the
+  freeze): a write to ``A_OTHER`` or ``B_OTHER`` of the current level during
+  a run no longer gives one pair a mix of the old and the new value; a
+  ``CTRL.CLEAR`` while the FIFO is full and dropping no longer leaves
+  ``DROPS`` and ``OVERFLOW`` set or drops a sample for want of the room that
+  the CLEAR has made; a read whose acknowledge is on its way to ``hclk``
+  when ``smp_rst_n`` asserts no longer ends OKAY with 0. The bench has a
+  test for each.
+- Floorplan (commit b6d28c3): a soft placement blockage over the eight rows
+  along the partitions' top edge. Ports, pins, outline, macro places and
+  the power grid are release 1.1's.
+- ECO stage: tie cells that a route-stage diode crowds are legalized again
+  before a round's own cells (commit 4cb4407); the third round repairs setup
+  with useful skew as well as hold (commit 0f5d9f0); the useful skew reads
+  slacks in ns (commit 1712010).
+
+Signed off
+~~~~~~~~~~
+
+Both levels, in one ``make signoff`` at commit d662242: ``tsq_event``
+SIGNOFF PASS (28 checks passed), ``tsq_top`` SIGNOFF PASS (31 checks
+passed, record among them), and every project check PASS.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result, run release-6c
+   * - ``make event-final final-top abstract-top
+       signoff/tsq_top.power.toml`` at commit 1712010
+     - the top's ECO rounds two to four, finish and abstract, on run
+       release-6's build after the first round; databases byte for byte
+       those of run release-6b
+   * - ``signoff run signoff/tsq_event.toml``, then ``signoff run
+       signoff/tsq_top.toml --record``, at 1712010
+     - ``tsq_event`` SIGNOFF PASS, 28 passed; ``tsq_top`` SIGNOFF PASS, 30
+       passed; 18 figures written to runs/signoff.csv (commit d662242)
+   * - ``make signoff`` at d662242
+     - 27 minutes, every stage's stamp held; ``tsq_event`` SIGNOFF PASS, 28
+       passed; ``tsq_top`` SIGNOFF PASS, 31 passed; flat timing, clock
+       figures, hold-buffer share, SRAM read window (an estimate), scan
+       shift on both levels, the top's floorplan check and the self-tests
+       PASS
+   * - ``make handoff RUN=release-6c`` and ``signoff run --release`` on
+       each level, at d662242
+     - ``make handoff``: 4.4 min, 43 files, the manifest names run
+       release-6c and commit d662242, every timing verdict PASS (the SRAM
+       read window an estimate). Read back in part: the 43 sha256 sums
+       checked, the three timing models each read by OpenSTA, the GDS read
+       by KLayout (outline as above), the LEF's size 2,449.5 by 2,040 um
+       with 449 pins. ``signoff run --release``: ``tsq_event`` SIGNOFF PASS,
+       28 passed (4.7 min); ``tsq_top`` SIGNOFF PASS, 31 passed (12.3 min)
+
+The build folder was not empty at the start, so this is not a clean run of
+the kind that release 1.1 came from: run release-6 built the top from
+synthesis on run release-4's partition build, the session's stop cut it in
+the second ECO round, and the stamps of the first two rounds were written
+again in a new form without running them (runs/2026-12-28-release-6b.rst
+says which and why). ``make signoff`` from an empty build folder has not
+been run at the release commit.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release-6c
+   * - setup and hold, flat, extracted
+     - met at ss and ff, both modes
+     - setup +0.018 ns at ss, hold +0.051 ns at ff
+   * - tap spread at ss
+     - at most 150 ps
+     - 17.7 ps
+   * - insertion delay
+     - at most 6.0 ns
+     - 5.315 ns, at a register behind a useful-skew stage
+   * - skew over the sample domain
+     - at most 0.7 ns
+     - 0.424 ns
+   * - hold buffers
+     - under 8% of the cell area
+     - 0.79% of the design, 1.11% of the top
+   * - static IR drop
+     - 3%, of which 2% in the top and 1% in a partition
+     - top 0.583%, partition 0.021% (release-1), an estimate (typical SRAM
+       view, SRAM at its Liberty power)
+   * - slew
+     - at most 0.5 ns
+     - no pin over at ss, tt or ff; worst 0.404 ns at ss, an SRAM address
+       pin
+   * - trigger-out latency
+     - at most 7 cycles
+     - 6 cycles
+   * - outline
+     - 1.2:1, die area at most 4,997,000 um2
+     - 2,449.5 by 2,040.0 um
+
+Open and not checked
+~~~~~~~~~~~~~~~~~~~~
+
+No item is pending. Setup at ss keeps +0.018 ns on the configuration read
+path. Design review G7 stays open: the causes found of builds that
+differed were removed (commits c78c809 and a6567da); run repeat-1
+repeated the top from synthesis through the first ECO round byte for byte
+on the flow of its day, and runs release-6b and release-6c the second to
+fourth rounds and the finish stage, but no ``make
+signoff`` from an empty build folder has shown that a whole rebuild gives
+the recorded figures; the sign-off command's record check would report
+one that does not. The
+items under release 1.0's Not checked below apply to this release too;
+release-6c's GDS spans -0.19, -0.24 to 2,449.69, 2,040.24 um (read with
+KLayout), 0.24 um past the outline, as release-1's did.
 
 Release 1.1
 -----------

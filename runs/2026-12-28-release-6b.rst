@@ -193,6 +193,19 @@ checkouts in the project's own folder, so the lock was compared.
        passed (record passed on the figures above); flat timing, timing self-test, scan shift of the partition and of the
        top, scan shift self-test, the top's floorplan check and its
        self-test PASS; exit status 0
+   * - ``make handoff RUN=release-6c`` at d662242, same checkout and build
+     - 261 s
+     - 43 files and the manifest (run release-6c, commit d662242), every
+       timing verdict PASS, the SRAM read window an estimate. The 43
+       sha256 sums were checked, the three timing models read by OpenSTA
+       one after another, the GDS read by KLayout (-0.19, -0.24 to
+       2,449.69, 2,040.24 um), the LEF's size read as 2,449.5 by 2,040 um
+       with 449 pins
+   * - ``signoff run signoff/tsq_event.toml --release``, then the same for
+       ``tsq_top``, each with its own ``--out``
+     - 279 s, 738 s
+     - ``tsq_event`` SIGNOFF PASS, 28 passed; ``tsq_top`` SIGNOFF PASS, 31
+       passed, the same figures
 
 The verdicts that ``make signoff`` collected (build/signoff/verdicts.txt):
 
@@ -241,5 +254,6 @@ What was not run
 ``make signoff`` from an empty build folder was not run at d662242, the
 release commit of release 1.2; the build folder's history is given above. The
 partition's stages did not run in this session; its layout is run
-release-4's, signed off again here. The hand-off and the release bars are
-in the release notes, section Release 1.2.
+release-4's, signed off again here. The hand-off's timing models were not
+timed under a wrapper against the partition budgets, and the hand-off
+folder's other files were read back only as listed above.

@@ -34,7 +34,10 @@ hold +0.051 ns at ff, in `func` and `shift`), the clock figures (skew
 0.424 ns, insertion delay 5.315 ns, tap spread 17.7 ps), the hold-buffer
 share (0.79%), the SRAM read window (an estimate), the scan shift
 simulation of both levels, the top's floorplan check and the self-tests of
-those checks. It took 27 minutes, since every stage's stamp held.
+those checks. It took 27 minutes, since every stage's stamp held. At the
+same commit and in the same build, `make handoff RUN=release-6c` wrote the
+hand-off folder (43 files) and `signoff run --release` judged both levels
+SIGNOFF PASS under the release bars.
 The build folder was not empty at the start: run release-6 built the top
 from synthesis on run release-4's partition build, whose stamps held, and
 the layout was finished over two sessions, as runs/2026-12-27-release-6.rst
@@ -59,11 +62,14 @@ Known weaknesses, each written down in the run records:
 - Setup at ss holds +0.018 ns of slack, on the configuration read path
   into six bits of `u_config_ctrl.access_read_data`, which the third
   round moved behind useful-skew stages.
-- Design review G7 stays open: top synthesis gives another, equivalent
-  netlist in about one run in ten, and top placement on 10 threads does not
-  repeat exactly (runs/2026-12-27-repeat-1.rst), so a rebuild from an empty
-  build folder may give another layout. The ECO rounds themselves repeated
-  byte for byte in runs release-6b and release-6c.
+- Design review G7 stays open. Commits c78c809 and a6567da removed the
+  causes found of builds that differed (buffer names in synthesis, the
+  order of fixed cells in placement), and run repeat-1 repeated the top
+  from synthesis through the first ECO round byte for byte
+  (runs/2026-12-27-repeat-1.rst); the second to fourth ECO rounds repeated
+  byte for byte in runs release-6b and release-6c. No `make signoff` from
+  an empty build folder has shown that a whole rebuild gives the recorded
+  figures.
 - The tool writes the congestion markers of the ECO stage's incremental
   global routes into files named after a database handle in the checkout's
   root, and the report files that the scripts name are never written. The
@@ -137,11 +143,14 @@ under `$PDK_ROOT`.
 | `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check and the self-tests of those checks |
 
 The test command is `make ci`, which `.ci/run` calls; the landing test
-of commit d039872 took 14 minutes on a clean clone with an empty home
-directory, on four cores beside a flow run. `make signoff` from an empty build folder took 4 hours 27
+of commit 38c1b89 took 12.4 minutes on a clean clone with an empty home
+directory, on four cores beside the release runs. `make signoff` from an empty build folder took 4 hours 27
 minutes in run release-3 (runs/2026-12-26-release-3.rst), on 4 threads for
 the partition and 10 for the top, as the settings pin them: the partition
 49 minutes, the top's route 83 and its four ECO rounds 17, 61, 2.8 and 2.8
 minutes, and the sign-off command on both levels with the project's checks
 the last 37 minutes. `signoff run` with `--record` on the top took
-15 minutes more.
+15 minutes more. With the edge strip (runs release-6 and release-6c) the
+top's route took 37 minutes and its four ECO rounds 6.4, 52, 3.8 and 3.5
+minutes, the second in two sessions; `make signoff` on that build, with
+every stamp holding, 27 minutes.
