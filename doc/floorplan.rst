@@ -269,7 +269,9 @@ nets routed over twice their pins' half perimeter plus 100 um of guide, against
 run release-6, the first layout with the strip, the route stage's detailed router
 went from 25,876 markers to none at iteration 11, against 28,455 and iteration 14
 without it, and the first ECO round left 45 detoured nets against 101
-(runs/2026-12-27-release-6.rst). Without them the placer
+(runs/2026-12-27-release-6.rst); its second ECO round's router reached no
+marker after iteration 21, and that layout, finished as run release-6c, is
+release 1.2 (runs/2026-12-28-release-6b.rst). Without the blockages the placer
 fills the channels with unrelated logic, and the global router overflows where the
 crossing nets enter. Logic in the south strip or between the partitions could
 reach band A only around the partitions.

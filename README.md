@@ -29,15 +29,16 @@ mends and passes after them.
 
 `make signoff` at commit d662242, in the build folder of run release-6c,
 judged `tsq_event` SIGNOFF PASS (28 checks passed) and `tsq_top` SIGNOFF
-PASS (31 checks passed), and every project check passed: flat timing (setup +0.018 ns at ss,
-hold +0.051 ns at ff, in `func` and `shift`), the clock figures (skew
-0.424 ns, insertion delay 5.315 ns, tap spread 17.7 ps), the hold-buffer
-share (0.79%), the SRAM read window (an estimate), the scan shift
-simulation of both levels, the top's floorplan check and the self-tests of
-those checks. It took 27 minutes, since every stage's stamp held. At the
+PASS (31 checks passed), and every project check passed: flat timing
+(setup +0.018 ns at ss, hold +0.051 ns at ff, in `func` and `shift`), the
+clock figures (skew 0.424 ns, insertion delay 5.315 ns, tap spread 17.7
+ps), the hold-buffer share (0.79%), the SRAM read window (an estimate), the
+scan shift simulation of both levels, the top's floorplan check and the
+self-tests of those checks. It took 27 minutes, since every stage's stamp held. At the
 same commit and in the same build, `make handoff RUN=release-6c` wrote the
 hand-off folder (43 files) and `signoff run --release` judged both levels
 SIGNOFF PASS under the release bars.
+
 The build folder was not empty at the start: run release-6 built the top
 from synthesis on run release-4's partition build, whose stamps held, and
 the layout was finished over two sessions, as runs/2026-12-27-release-6.rst
@@ -60,8 +61,8 @@ same byte for byte.
 Known weaknesses, each written down in the run records:
 
 - Setup at ss holds +0.018 ns of slack, on the configuration read path
-  into six bits of `u_config_ctrl.access_read_data`, which the third
-  round moved behind useful-skew stages.
+  into six bits of `u_config_ctrl.access_read_data`, whose registers the
+  third ECO round moved behind useful-skew stages.
 - Design review G7 stays open. Commits c78c809 and a6567da removed the
   causes found of builds that differed (buffer names in synthesis, the
   order of fixed cells in placement), and run repeat-1 repeated the top
