@@ -416,6 +416,8 @@ before run top-route-5.
        its synthesis inserts no such buffer
      - open: run repeat-1 and its trials repeated the top from synthesis
        through the first ECO round, byte for byte
-       (runs/2026-12-27-repeat-1.rst); a second ``make signoff`` from an
-       empty build folder that gives run repeat-1's recorded figures would
+       (runs/2026-12-27-repeat-1.rst), and runs release-6b and release-6c
+       the second to fourth ECO rounds and the finish stage of release
+       1.2's layout (runs/2026-12-28-release-6b.rst); a ``make signoff``
+       from an empty build folder that gives the recorded figures would
        close it, and was not run
