@@ -416,8 +416,9 @@ before run top-route-5.
        its synthesis inserts no such buffer
      - open: run repeat-1 and its trials repeated the top from synthesis
        through the first ECO round, byte for byte
-       (runs/2026-12-27-repeat-1.rst), and runs release-6b and release-6c
-       the second to fourth ECO rounds and the finish stage of release
-       1.2's layout (runs/2026-12-28-release-6b.rst); a ``make signoff``
+       (runs/2026-12-27-repeat-1.rst), and the second to fourth ECO rounds
+       and the finish stage of release 1.2's layout repeated byte for byte
+       between two runs each (runs release-6, release-6b and release-6c,
+       runs/2026-12-28-release-6b.rst); a ``make signoff``
        from an empty build folder that gives the recorded figures would
        close it, and was not run

@@ -123,9 +123,10 @@ No item is pending. Setup at ss keeps +0.018 ns on the configuration read
 path. Design review G7 stays open: the causes found of builds that
 differed were removed (commits c78c809 and a6567da); run repeat-1
 repeated the top from synthesis through the first ECO round byte for byte
-on the flow of its day, and runs release-6b and release-6c the second to
-fourth rounds and the finish stage, but no ``make
-signoff`` from an empty build folder has shown that a whole rebuild gives
+on the flow of its day, and the second to fourth ECO rounds and the finish
+stage of this release repeated byte for byte between two runs each (runs
+release-6, release-6b and release-6c), but no ``make signoff`` from an
+empty build folder has shown that a whole rebuild gives
 the recorded figures; the sign-off command's record check would report
 one that does not. The
 items under release 1.0's Not checked below apply to this release too;

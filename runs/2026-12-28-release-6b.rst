@@ -143,10 +143,11 @@ beside it until about 01:50.
    * - second round
      - 52 min (3,119 s), two sessions
      - useful skew: no register under the 0.1 ns margin at that point
-       (after the balance, on estimates), so no stage, as in release-6b.
+       (after the balance, on estimates), so no stage, as in run release-6.
        The first session stopped on the same pin, and the router's marker
        counts repeated run release-6's. ``5_3_eco_final.odb`` is byte for
-       byte the one of run release-6b, as is the round's summary
+       byte run release-6's (which run release-6b took over), as is the
+       round's summary
    * - third round
      - 228 s
      - the same six registers moved behind the same five stages (no

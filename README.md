@@ -67,10 +67,11 @@ Known weaknesses, each written down in the run records:
   causes found of builds that differed (buffer names in synthesis, the
   order of fixed cells in placement), and run repeat-1 repeated the top
   from synthesis through the first ECO round byte for byte
-  (runs/2026-12-27-repeat-1.rst); the second to fourth ECO rounds repeated
-  byte for byte in runs release-6b and release-6c. No `make signoff` from
-  an empty build folder has shown that a whole rebuild gives the recorded
-  figures.
+  (runs/2026-12-27-repeat-1.rst); the second ECO round repeated byte for
+  byte between runs release-6 and release-6c, and the third and fourth
+  rounds and the finish stage between runs release-6b and release-6c. No
+  `make signoff` from an empty build folder has shown that a whole rebuild
+  gives the recorded figures.
 - The tool writes the congestion markers of the ECO stage's incremental
   global routes into files named after a database handle in the checkout's
   root, and the report files that the scripts name are never written. The
