@@ -78,8 +78,9 @@ Run release-6b copied run release-6's build folder after the second round.
 The first two rounds' stamps were written again in the new form without
 running the rounds, since their inputs, scripts and switches were unchanged
 in content (the eco.tcl change adds a mode that those rounds do not use),
-and ``make`` then ran the third and fourth rounds, the finish stage and the
-abstract.
+and their databases' dates were set after the new stamps, since ``make``
+compares a stamp and its stage's output by date. ``make`` then ran the
+third and fourth rounds, the finish stage and the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +127,18 @@ The mended useful skew can move registers whose slack lies between 0 and
 0.1 ns, in the second round as well as the third, so run release-6c ran
 the second round again. Its build folder is a copy of run release-6's after
 the first round; that round's stamp was written again in the new form
-without running it (it does not read the useful skew). ``make
+without running it (it does not read the useful skew), and its database's
+date set after it. ``make
 event-final final-top abstract-top signoff/tsq_top.power.toml`` in a
 checkout of commit 1712010 then ran rounds two to four, the finish stage
 and the abstract.
 
 Run release-6c started at 01:18 and ended at 02:22 UTC, with other runs
-beside it until about 01:50.
+beside it until about 01:50. One of them, a preview in a folder of its
+own, ran the head's third and fourth rounds, finish and abstract on run
+release-6b's second-round result, and gave release-6b's databases byte for
+byte; the project's checks of ``make signoff`` (flat timing, the timing,
+scan and floorplan checks and their self-tests) passed on it.
 
 .. list-table::
    :header-rows: 1
