@@ -56,7 +56,10 @@ the second round's extracted result (commit 0f5d9f0): the second round's
 repair read the configuration read path at +0.078 ns on estimates, and it
 came out at -0.238 ns once routed. Commit 1712010 mends the useful skew's
 reading of slacks, which were 1e9 times too large; the layout came out the
-same byte for byte.
+same byte for byte. The ECO script's hold-only mode (`ECO_REPAIR=hold`),
+the third round's until then, stays in `flow/tsq_top/eco.tcl` but no round
+runs it any more; it last ran as the third round at commit df62935, in run
+release-6 (runs/2026-12-28-release-6b.rst).
 
 Known weaknesses, each written down in the run records:
 
