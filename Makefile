@@ -11,7 +11,13 @@ OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) 
 
 # Shared scripts that the stages source; the report, picture and extraction scripts run beside them.
 STAGE_COMMON := flow/common/session.tcl flow/common/settings.tcl flow/common/rc.tcl flow/common/scan.tcl \
-  flow/common/fanout.tcl flow/common/clock.tcl
+  flow/common/fanout.tcl flow/common/clock.tcl build/kit/sky130_fd_sc_hd.lef
+
+# Run-time copy of the kit's cell LEF, which every stage of both levels reads (flow/common/cell_lef.py)
+CELL_LEF := build/kit/sky130_fd_sc_hd.lef
+$(CELL_LEF): flow/common/cell_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/common/cell_lef.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $@
 
 # Stage runner: the log and the wall time of each stage go to build/<design>/logs
 # $(call run,stage,design build dir,command)
@@ -60,7 +66,7 @@ event: abstract-event check-floorplan
 # Routed partition with its hand-off views: GDS, DEF, netlist, parasitics, LEF and Liberty
 event-final: $(EVENT)/6_final.gds $(EVENT)/views/tsq_event.lef check-floorplan
 
-$(EVENT)/stamps/synth: FORCE
+$(EVENT)/stamps/synth: FORCE $(CELL_LEF)
 	$(call stamp,$(EVENT_RTL) flow/tsq_event/synth.tcl flow/common/settings.tcl)
 
 $(EVENT)/synth.v: $(EVENT)/stamps/synth
@@ -169,7 +175,7 @@ check-floorplan: $(EVENT)/2_floorplan.odb $(EVENT)/4_place.odb
 	$(call run,check_placed,$(EVENT),CHECK_STAGE=placed CHECK_INPUT=$(EVENT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl)
 
 # The case has smp_d0[0] on the north edge, so the check must fail and name that pin.
-check-floorplan-selftest:
+check-floorplan-selftest: $(CELL_LEF)
 	@mkdir -p $(EVENT)/logs
 	@if CHECK_STAGE=placed CHECK_INPUT=tests/cases/tsq_event_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(EVENT)/logs/check_selftest.log 2>&1; then \
@@ -184,7 +190,8 @@ ci-flow: $(EVENT)/4_place.odb
 	$(call run,ci_shift,$(EVENT),$(EVENT_ENV) STAGE=4_place SDC=constraints/tsq_event.shift.sdc $(OPENROAD) flow/common/ci_check.tcl)
 
 .PHONY: ci
-ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-selftest ci-xprop scan-shift-selftest
+ci: ci-signoff ci-flow ci-early check-floorplan check-floorplan-selftest ci-xprop scan-shift-selftest \
+  antenna-gds-selftest
 
 # Four-state simulation: no control output unknown after reset
 .PHONY: ci-xprop
@@ -238,7 +245,7 @@ $(firstword $(SRAM_VIEWS)): $(TOP)/stamps/sram-views
 
 $(lastword $(SRAM_VIEWS)): $(firstword $(SRAM_VIEWS)) ;
 
-$(TOP)/stamps/synth: FORCE $(SRAM_VIEWS)
+$(TOP)/stamps/synth: FORCE $(SRAM_VIEWS) $(CELL_LEF)
 	$(call stamp,$(TOP_RTL) $(SRAM_VIEWS) flow/tsq_top/synth.tcl flow/common/settings.tcl)
 
 $(TOP)/synth.v: $(TOP)/stamps/synth
@@ -417,6 +424,23 @@ check-floorplan-top-selftest: $(TOP)/2_floorplan.odb $(TOP)/6_final.odb
 	  $(TOP)/logs/check_top_selftest_routed.log
 	@echo "check-floorplan-top-selftest: failed as expected"
 
+# GDS antenna check (scripts/antenna_gds.py): the final GDS read as the wafer is built, with the metal
+# and gates inside the SRAMs and the partitions, which check_antennas does not see, against the technology
+# LEF's side-area limits. The self-test runs it on drawn cases that must pass or fail as stated.
+PYTHON_EXE ?= python3
+ANTENNA_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+.PHONY: antenna-gds-event antenna-gds-top antenna-gds-selftest
+antenna-gds-event: $(EVENT)/6_final.gds
+	@mkdir -p $(EVENT)/reports
+	$(call run,antenna_gds,$(EVENT),$(PYTHON_EXE) scripts/antenna_gds.py $< tsq_event $(ANTENNA_TECH_LEF) $(EVENT)/reports/antenna_gds.txt $(THREADS))
+
+antenna-gds-top: $(TOP)/6_final.gds
+	@mkdir -p $(TOP)/reports
+	$(call run,antenna_gds,$(TOP),$(PYTHON_EXE) scripts/antenna_gds.py $< tsq_top $(ANTENNA_TECH_LEF) $(TOP)/reports/antenna_gds.txt $(THREADS))
+
+antenna-gds-selftest:
+	PYTHON_EXE=$(PYTHON_EXE) TECH_LEF=$(ANTENNA_TECH_LEF) bash scripts/antenna_gds_selftest.sh build/antenna_gds_selftest
+
 # Scan shift simulation of every chain, traced in the netlist and flushed with a pattern, at each level
 .PHONY: scan-shift-event scan-shift-top scan-shift-selftest
 SCAN_SHIFT := python3 scripts/scan_shift.py
@@ -477,7 +501,7 @@ signoff: event-final final-top abstract-top signoff/tsq_top.power.toml
 	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" >> build/signoff/verdicts.txt; \
 	done; \
 	for check in flat-timing timing-selftest scan-shift-event scan-shift-top scan-shift-selftest \
-	  check-floorplan-top check-floorplan-top-selftest; do \
+	  check-floorplan-top check-floorplan-top-selftest antenna-gds-event antenna-gds-top antenna-gds-selftest; do \
 	  if $(MAKE) -k $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check: $$result" >> build/signoff/verdicts.txt; \
 	done; \

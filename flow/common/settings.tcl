@@ -4,7 +4,12 @@
 set kit_dir $::env(PDK_ROOT)/sky130A
 set cell_dir $kit_dir/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+# The cells' LEF is the run-time copy that flow/common/cell_lef.py writes (make builds it first): the
+# diode cell's pin carries no antenna gate area there, since its layout has no gate.
+set cell_lef [file normalize build/kit/sky130_fd_sc_hd.lef]
+if {![file exists $cell_lef]} {
+  error "no $cell_lef: make writes it from the kit's LEF with flow/common/cell_lef.py"
+}
 
 # Corners
 # Setup is judged at slow, hold at fast; each corner takes the matching extraction rules.

@@ -53,7 +53,10 @@ puts "views: $view_dir/$lib_name.lib"
 # Abstract, once
 # write_abstract_lef gives the pins no antenna values, so the top could not see a long wire into the
 # partition as an antenna. Each input pin gets the gate area of the cells that its net drives inside the
-# partition, and each output the diffusion area of its driver, both read from the cell LEF.
+# partition, and each output the diffusion area of its driver, both read from the run-time cell LEF, whose
+# diode carries no gate area. An input pin whose net reaches no gate inside (an unread input, or one
+# that reaches only diodes) gets 0.06 um2, the gate area of a small cell's input, so that the top still
+# protects the wire into it.
 proc cell_antenna_areas {path} {
   set areas [dict create]
   set channel [open $path r]
@@ -94,10 +97,11 @@ if {$corner eq "slow"} {
         set area [expr {$area + [dict get $cell_areas $key]}]
       }
     }
-    if {$terminals == 0} {
+    if {$kind eq "GATE" && $area <= 0.0} {
+      set area 0.06
+    } elseif {$terminals == 0} {
       continue
-    }
-    if {$area <= 0.0} {
+    } elseif {$area <= 0.0} {
       error "no antenna $kind area found for pin [$bterm getName]"
     }
     dict set pin_area [$bterm getName] [list $kind $area]

@@ -2,8 +2,11 @@
 #
 # write_abstract_lef gives the pins no antenna values, so the chip's router could not see a long wire into
 # the block as an antenna. Each signal pin gets the gate area and the diffusion area of every terminal on
-# its net inside the block, as the cell, SRAM and partition masters in the database state them. The Tcl
-# binding of the antenna model cannot return these areas, so this step runs in OpenROAD's Python.
+# its net inside the block, as the cell, SRAM and partition masters in the database state them (the cells'
+# from the run-time LEF, whose diode has no gate area). An input pin whose net reaches no gate inside, an
+# unread port or one that reaches only diodes, gets 0.06 um2, the gate area of a small cell's input, so
+# that the chip's router protects the wire into it all the same. The Tcl binding of the antenna model
+# cannot return these areas, so this step runs in OpenROAD's Python.
 import os
 import re
 import sys
@@ -13,6 +16,9 @@ import odb
 database_path = os.environ["ODB"]
 lef_input = os.environ["LEF_INPUT"]
 lef_output = os.environ["LEF_OUTPUT"]
+
+
+ASSUMED_GATE = 0.06
 
 
 def total_area(entries):
@@ -33,6 +39,8 @@ for bterm in block.getBTerms():
     iterms = net.getITerms() if net else []
     if not iterms:
         unconnected.append(bterm.getName())
+        if bterm.getIoType() == "INPUT":
+            pin_areas[bterm.getName()] = (ASSUMED_GATE, 0.0)
         continue
     gate = 0.0
     diffusion = 0.0
@@ -41,6 +49,8 @@ for bterm in block.getBTerms():
         if mterm.hasDefaultAntennaModel():
             gate += total_area(mterm.getDefaultAntennaModel().getGateArea())
         diffusion += total_area(mterm.getDiffArea())
+    if bterm.getIoType() == "INPUT" and gate <= 0.0:
+        gate = ASSUMED_GATE
     if gate <= 0.0 and diffusion <= 0.0:
         sys.exit(f"antenna_lef: no gate or diffusion area found on the net of pin {bterm.getName()}")
     pin_areas[bterm.getName()] = (gate, diffusion)
