@@ -177,8 +177,9 @@ def main():
                                             [[local_sd, slope]], protected_texts)
         count = 0
         for errors, texts in ((bare, bare_texts), (protected, protected_texts)):
+            # The error shapes are the metal of each failing net, one annotation a net.
             boxes = [polygon.bbox() for polygon in errors.each()]
-            if len(boxes) != texts.count():
+            if (len(boxes) == 0) != (texts.count() == 0) or texts.count() > len(boxes):
                 fail(f"{metal}: {len(boxes)} error shapes against {texts.count()} annotations")
             for text in texts.each():
                 figures = {}
