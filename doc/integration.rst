@@ -95,10 +95,19 @@ table under Clocks gives that reference for each clock.
 The antenna areas of the abstract are the gate area of every cell, SRAM and
 partition pin that a port's net reaches inside the block and the diffusion
 area of its drivers and diodes, as the masters in the final database give
-them (``flow/tsq_top/antenna_lef.py``). The SRAM's own LEF has no antenna values,
-and the flow's copy gives each SRAM input 0.06 um2, so a port that reaches an
-SRAM pin directly carries that assumed value. ``haddr[1:0]`` and
-``htrans[0]`` reach nothing inside the block and have no antenna values.
+them (``flow/tsq_top/antenna_lef.py``). The cells' masters come from the
+flow's copy of the kit's cell LEF, in which the diode cell's pin has its
+diffusion area and no gate area, since the diode's layout holds no gate; the
+kit's own LEF gives that pin 0.4347 um2 of gate area, and a router that
+reads it counts every diode as a gate. The SRAM's own LEF has no antenna
+values, and the flow's copy gives each SRAM input 0.06 um2, so a port that
+reaches an SRAM pin directly carries that assumed value. An input port whose
+net reaches no gate inside the block gets the same 0.06 um2: ``haddr[1:0]``
+and ``htrans[0]``, which reach nothing inside, and any port that reaches only
+diodes. The abstract states no metal inside the block, so a chip's
+``check_antennas`` does not see the block's own wire on a port's net; the
+GDS antenna check (``make antenna-gds-top``) reads the block's GDS with that
+metal.
 
 Both SDC files source the sign-off installation's ``sdc.tcl`` for
 ``at_mean_arrival``, which sets each port delay against the register whose

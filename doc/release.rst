@@ -133,6 +133,17 @@ items under release 1.0's Not checked below apply to this release too;
 release-6c's GDS spans -0.19, -0.24 to 2,449.69, 2,040.24 um (read with
 KLayout), 0.24 um past the outline, as release-1's did.
 
+Antennas: the flow of this release read the kit's cell LEF, which gives the
+diode's pin 0.4347 um2 of antenna gate area though the diode has no gate,
+so its ``check_antennas`` runs and the sign-off command's ``antenna`` check
+counted each diode as a gate and passed nets that break the rule; none of
+them saw the metal inside the partitions and SRAMs either. This release's
+GDS was not read by the GDS antenna check that came after it (commit
+9061c91), and its build is gone. On the partition built by the same flow,
+that check found one net over the limit (run antenna-1,
+runs/2026-12-28-antenna-1.rst), so this release is to be taken as not
+clean of antenna faults.
+
 Release 1.1
 -----------
 

@@ -562,6 +562,18 @@ access point still has its net routed again, and after each detailed route
 the signal nets of any marker left are routed again, up to three times,
 before a round stops on them.
 
+Every stage of both levels reads a run-time copy of the kit's cell LEF in
+which the diode cell's pin has its diffusion area and no gate area, as its
+layout has no gate (``flow/common/cell_lef.py``). With the kit's LEF,
+``check_antennas`` counted each diode's 0.4347 um2 as gate area too, so a
+diode lowered a net's ratio as well as raising its limit, and a net passed
+that the wafer would not: on the partition's net
+``g_word[13].u_unit.match0`` the check read 763 on met4 where the GDS gives
+3,068 against 2,945. The GDS antenna check (``scripts/antenna_gds.py``)
+judges each level's final GDS with the metal and gates inside the SRAMs and
+the partitions, which ``check_antennas`` sees only through their LEF
+values.
+
 Test
 ----
 

@@ -717,3 +717,23 @@ router's total. Area is the placed standard-cell area with taps.
      - 0 in every round
      - 333,178 (cell area)
      - 2026-12-28-release-6b.rst
+   * - antenna-1 (partition)
+     - ``tsq_event``
+     - empty build folder at 9061c91, cell LEF without the diode's gate area; SIGNOFF PASS (28 checks); GDS antenna check: no net over the limit (the same flow with the kit's LEF had left one, 3,067.7 against 2,945.5 on met4)
+     - +0.080465 (sign-off)
+     - 0
+     - +0.065434 (ff, sign-off)
+     - 0
+     - 0
+     - 138,060 (cell area, sign-off)
+     - 2026-12-28-antenna-1.rst
+   * - antenna-1
+     - ``tsq_top``
+     - empty build folder at 9061c91 to GDS, make signoff: SIGNOFF FAIL on electrical (3 clock pins at 0.6665 ns against 0.5 at ss, one detoured leaf net), 30 checks passed; GDS antenna check: 7 nets over the limit (438.5 to 552.2 against 400, met2 and met3) on nets into partition inputs
+     - +0.13663 (sign-off)
+     - 0
+     - +0.033908 (ff, sign-off)
+     - 0
+     - 0 in every round
+     - 340,680 (cell area, sign-off)
+     - 2026-12-28-antenna-1.rst

@@ -11,21 +11,44 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run release-6c (runs/2026-12-28-release-6b.rst),
+The picture is the routed top of run antenna-1 (runs/2026-12-28-antenna-1.rst),
 drawn by the finish stage's picture step, with the four partitions along the
 south edge and the eight SRAMs above them. The dense patch between the two
 SRAMs of the lowest row is the sequencer slot; the band along the
 partitions' top edge is kept free of cells by the floorplan's soft blockage
 (doc/floorplan.rst, section Placement).
 
-**Status: release 1.2 (run release-6c, doc/release.rst) is the signed-off
-release.** It carries the three mends of the top's RTL (commit fa79381),
+**Status: release 1.2 (run release-6c, doc/release.rst) is the last
+signed-off release; its antenna checks read the kit's diode model (below).** It carries the three mends of the top's RTL (commit fa79381),
 which the specification lists under its changes since the freeze: the flag
 fields of `A_OTHER` and `B_OTHER` are registered in stage 4 beside the
 condition terms, the pair in stage 5 at a `CTRL.CLEAR` falls before it,
 and the crossing's read data register keeps its value through the sample
 reset. The bench has a test for each, which fails on the RTL before the
 mends and passes after them.
+
+**The head does not sign off the top.** Every stage now reads a run-time
+copy of the kit's cell LEF in which the diode cell's pin has no antenna gate
+area, as its layout has no gate (commit 9061c91); with the kit's LEF,
+`check_antennas`, in the flow and in the sign-off command's `antenna`
+check, counted each diode as a gate as well as a diffusion, and passed nets
+that break the rule. A new project check reads each level's final GDS with
+the metal and gates inside the SRAMs and partitions (`make
+antenna-gds-top`, `scripts/antenna_gds.py`). Run antenna-1
+(runs/2026-12-28-antenna-1.rst) built both levels from an empty build
+folder at that commit: `tsq_event` SIGNOFF PASS (28 checks) with no net
+over the limit in its GDS; `tsq_top` SIGNOFF FAIL on `electrical` alone
+(three pins of one detoured clock leaf net at 0.6665 ns against 0.5 ns at
+ss; setup +0.137 ns, hold +0.034 ns), and 7 nets over the antenna limit in
+its GDS (ratios 438.5 to 552.2 against 400 on met2 and met3), all on nets
+into the partitions' `cfg_wdata` inputs, whose metal inside the partition
+the abstract does not state. Both are open.
+
+Release 1.2's layout was made with the kit's diode model, and its GDS has
+not been read by the GDS antenna check (its build folder is gone). On the
+partition built by the same flow this session, that check found one net
+over the limit (3,067.7 against 2,945.5 on met4) that `check_antennas`
+read at 763, so release 1.2 is to be taken as not clean of antenna faults.
 
 `make signoff` at commit d662242, in the build folder of run release-6c,
 judged `tsq_event` SIGNOFF PASS (28 checks passed) and `tsq_top` SIGNOFF
@@ -42,9 +65,12 @@ SIGNOFF PASS under the release bars.
 The build folder was not empty at the start: run release-6 built the top
 from synthesis on run release-4's partition build, whose stamps held, and
 the layout was finished over two sessions, as runs/2026-12-27-release-6.rst
-and runs/2026-12-28-release-6b.rst record. `make signoff` from an empty
-build folder has not been run at the head; run release-3's took 4 hours 27
-minutes.
+and runs/2026-12-28-release-6b.rst record. Run antenna-1 built both
+levels from an empty build folder at commit 9061c91 (`make event-final`,
+`make final-top`, then `make signoff` on that build), on a flow changed
+since release 1.2, so it does not test whether a rebuild repeats release
+1.2's figures; its partition took 49 minutes and the top's stages about 1 hour
+57 minutes (16:11 to 18:08 UTC).
 
 The new layout needed two changes to the top's floorplan and ECO stage
 since release 1.1. A soft placement blockage over the eight rows along the
@@ -63,7 +89,18 @@ release-6 (runs/2026-12-28-release-6b.rst).
 
 Known weaknesses, each written down in the run records:
 
-- Setup at ss holds +0.018 ns of slack, on the configuration read path
+- At the head, the top fails sign-off's `electrical` check on three pins
+  of `clknet_4_1__leaf_clock_top_branch_regs` (0.6665 ns at ss), a leaf
+  net routed at 1,381 um for a 601 um pin box; the ECO rounds buffer only
+  signal nets for routed slew (run antenna-1).
+- At the head, the top's GDS breaks the antenna rule on 7 nets into the
+  partitions' `cfg_wdata` pins (worst 552.2 against 400 on met2), where
+  the partition's own wire between its pin and its first gate adds to the
+  top's and no diffusion is joined below the layer at fault. Not yet done:
+  a diode inside the partition at each input pin (run antenna-1).
+- The GDS antenna check does not check the cut layers' area rules, which
+  `check_antennas` checks on the database.
+- In release 1.2, setup at ss holds +0.018 ns of slack, on the configuration read path
   into six bits of `u_config_ctrl.access_read_data`, whose registers the
   third ECO round moved behind useful-skew stages.
 - Design review G7 stays open. Commits c78c809 and a6567da removed the
@@ -74,7 +111,8 @@ Known weaknesses, each written down in the run records:
   byte between runs release-6 and release-6c, and the third and fourth
   rounds and the finish stage between runs release-6b and release-6c. No
   `make signoff` from an empty build folder has shown that a whole rebuild
-  gives the recorded figures.
+  gives the recorded figures; run antenna-1 rebuilt from an empty folder
+  on a changed flow, which cannot show it.
 - The tool writes the congestion markers of the ECO stage's incremental
   global routes into files named after a database handle in the checkout's
   root, and the report files that the scripts name are never written. The
@@ -106,6 +144,7 @@ the first layouts with the mends, did not converge in the second ECO round.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed in `make signoff` at d662242 (setup +0.118 ns at ss, hold +0.066 ns at ff, 8.26 mW); with the release bars too in release-1 (IR drop 0.021%) | release-6c (partition build of release-4, layout unchanged since release-1) |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | release-1 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in `make signoff` at commit d662242, its record compared with the figures that `--record` wrote on the same build | release-6c |
+| top GDS antennas | the technology LEF's side-area ratios, macros' metal and gates included | 7 nets over the limit, 438.5 to 552.2 against 400 on met2 and met3 (the partition: none) | antenna-1, GDS antenna check |
 | top global route | no overflow | 0, 3.06 m of wire | release-6 (route stage of release-6c's build) |
 | top routing | clean | sign-off's routing (32,478 signal nets, no open, short or rule violation), antenna (no net), DRC (236 rules) and LVS clean; the route stage's detailed router went from 25,876 markers to none at iteration 11, and each ECO round's router ended with none | release-6c |
 | setup and hold, flat, extracted | met | setup +0.018 ns at ss, hold +0.051 ns at ff, in `func` and `shift`; hold +0.359 ns at ss | release-6c, flat timing |
@@ -139,13 +178,14 @@ under `$PDK_ROOT`.
 
 | command | does |
 | --- | --- |
-| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutant checks, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the floorplan and scan check with its failing case, the four-state check and the scan shift self-test |
+| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutant checks, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the floorplan and scan check with its failing case, the four-state check, the scan shift self-test and the GDS antenna check's self-test |
 | `make event-final` | the partition to GDS with its hand-off views |
 | `make final-top` | the top to GDS on the partition's routed views |
 | `make abstract-top` | the top's LEF and Liberty, one corner a session |
 | `make check-floorplan-top` | the top's floorplan check on its floorplan and routed databases: SRAM and partition slots, mirrors, channels, pins, keep-outs, routing layers, and the H-tree's wires and taps; `make check-floorplan-top-selftest` runs it on broken copies |
 | `make handoff` | the hand-off folder `build/handoff` with the top's views, the partition's views and budgets, the flat timing and clock reports, and a manifest of every file; `make handoff-selftest` runs the manifest on broken folders |
-| `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check and the self-tests of those checks |
+| `make antenna-gds-event`, `make antenna-gds-top` | the GDS antenna check on each level's final GDS (`scripts/antenna_gds.py`): side-area ratios of li1 to met5 against the technology LEF's limits, with the metal and gates inside the SRAMs and partitions and each driver or diode counted from the layer that joins it; `make antenna-gds-selftest` runs it on drawn cases |
+| `make signoff` | both levels from the sources, `signoff run` on each, then flat timing, the clock figures, the hold-buffer share, the SRAM read window, the scan shift simulation, the top's floorplan check, the GDS antenna check of both levels and the self-tests of those checks |
 
 The test command is `make ci`, which `.ci/run` calls; the landing test
 of commit 38c1b89 took 12.4 minutes on a clean clone with an empty home
