@@ -69,7 +69,10 @@ Stages
 Sign-off
 --------
 
-``signoff run`` in ``make signoff``:
+``make signoff`` on this build ran from 18:40 to 19:18 UTC (38 minutes;
+every stage's stamp held) and failed: ``tsq_top`` SIGNOFF FAIL,
+``check-floorplan-top`` FAIL and ``antenna-gds-top`` FAIL, every other
+verdict PASS. ``signoff run`` in it:
 
 - ``tsq_event``: SIGNOFF PASS, 28 checks passed; setup +0.080, hold
   +0.065, 8.28 mW; ``antenna`` passed on the database with the true diode
@@ -88,11 +91,30 @@ Sign-off
   145.22 mW, 2.4565 m of wire; ``antenna``, ``routing``, ``drc`` and
   ``lvs`` passed.
 
+The project's checks in ``make signoff``: flat timing PASS (setup +0.137
+at ss, hold +0.034 at ff, in ``func`` and ``shift``), clock figures
+(skew 0.520 ns, insertion delay 5.163 ns at
+``u_config_ctrl.reg_write_data[2]_reg``, tap spread 5.3 ps), hold-buffer
+share 0.72% of the design (0.93% of the top), SRAM read window (an
+estimate), the scan shift simulation of both levels and every self-test
+passed; ``antenna-gds-event`` passed and ``antenna-gds-top`` failed (below).
+
+``check-floorplan-top`` failed on the routed database with one violation:
+the VGND met4 strap at x 730.60 to 732.20 um runs from y -0.24 to 1,066.48
+um over the west edge of ``u_event1`` (at x 730.94), where the plan keeps
+met4 straps 0.5 um off a partition's side. The strap is in the grid stage's
+database already. The grid's macro halo did not cut it, and the
+partition's abstract, written from this run's new partition layout, has
+its obstructions from 3.745 um inside its west edge on every layer; that
+the abstract of release 1.2's partition reached further out, and cut the
+strap there, is a guess that was not checked, since that build is gone.
+
 GDS antenna check
 -----------------
 
-On the top's ``6_final.gds`` (``scripts/antenna_gds.py``, 4 threads, 354
-s), 7 nets are over the limit, all on nets into the partitions'
+On the top's ``6_final.gds`` (``scripts/antenna_gds.py``, 4 threads, 347 s
+in ``make signoff``, the same 7 findings as a run beside it), 7 nets are
+over the limit, all on nets into the partitions'
 ``cfg_wdata`` pins, with no diffusion joined up to the layer at fault:
 
 .. list-table::

@@ -42,7 +42,9 @@ over the limit in its GDS; `tsq_top` SIGNOFF FAIL on `electrical` alone
 ss; setup +0.137 ns, hold +0.034 ns), and 7 nets over the antenna limit in
 its GDS (ratios 438.5 to 552.2 against 400 on met2 and met3), all on nets
 into the partitions' `cfg_wdata` inputs, whose metal inside the partition
-the abstract does not state. Both are open.
+the abstract does not state. The top's floorplan check failed on one met4
+VGND strap that runs 1.26 um over the west edge of `u_event1`. All three
+are open.
 
 Release 1.2's layout was made with the kit's diode model, and its GDS has
 not been read by the GDS antenna check (its build folder is gone). On the
@@ -98,6 +100,10 @@ Known weaknesses, each written down in the run records:
   the partition's own wire between its pin and its first gate adds to the
   top's and no diffusion is joined below the layer at fault. Not yet done:
   a diode inside the partition at each input pin (run antenna-1).
+- At the head, the top's floorplan check fails: the VGND met4 strap at
+  x 730.60 to 732.20 um runs over the west edge of `u_event1` (x 730.94),
+  against a planned 0.5 um clearance; the grid stage left it uncut (run
+  antenna-1).
 - The GDS antenna check does not check the cut layers' area rules, which
   `check_antennas` checks on the database.
 - In release 1.2, setup at ss holds +0.018 ns of slack, on the configuration read path
