@@ -48,7 +48,7 @@ are open.
 
 Release 1.2's layout was made with the kit's diode model, and its GDS has
 not been read by the GDS antenna check (its build folder is gone). On the
-partition built by the same flow this session, that check found one net
+partition built by the same flow in run antenna-1's build folder, that check found one net
 over the limit (3,067.7 against 2,945.5 on met4) that `check_antennas`
 read at 763, so release 1.2 is to be taken as not clean of antenna faults.
 
