@@ -53,10 +53,11 @@ puts "views: $view_dir/$lib_name.lib"
 # Abstract, once
 # write_abstract_lef gives the pins no antenna values, so the top could not see a long wire into the
 # partition as an antenna. Each input pin gets the gate area of the cells that its net drives inside the
-# partition, and each output the diffusion area of its driver, both read from the run-time cell LEF, whose
-# diode carries no gate area. An input pin whose net reaches no gate inside (an unread input, or one
-# that reaches only diodes) gets 0.06 um2, the gate area of a small cell's input, so that the top still
-# protects the wire into it.
+# partition and the diffusion area of its diodes (the route stage puts one beside each input pin), and
+# each output the diffusion area of its driver, all read from the run-time cell LEF, whose diode carries
+# no gate area. An input pin whose net reaches no gate inside (an unread input, or one that reaches only
+# diodes) gets 0.06 um2 of gate, the gate area of a small cell's input, so that the top still protects the
+# wire into it.
 proc cell_antenna_areas {path} {
   set areas [dict create]
   set channel [open $path r]
@@ -86,15 +87,19 @@ if {$corner eq "slow"} {
     }
     set kind [expr {[$bterm getIoType] eq "INPUT" ? "GATE" : "DIFF"}]
     set area 0.0
+    set diode_area 0.0
     set terminals 0
     foreach iterm [$net getITerms] {
       if {$kind eq "GATE" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
         continue
       }
       incr terminals
-      set key "[[[$iterm getInst] getMaster] getName],[[$iterm getMTerm] getName],$kind"
-      if {[dict exists $cell_areas $key]} {
-        set area [expr {$area + [dict get $cell_areas $key]}]
+      set key "[[[$iterm getInst] getMaster] getName],[[$iterm getMTerm] getName]"
+      if {[dict exists $cell_areas $key,$kind]} {
+        set area [expr {$area + [dict get $cell_areas $key,$kind]}]
+      }
+      if {$kind eq "GATE" && [dict exists $cell_areas $key,DIFF]} {
+        set diode_area [expr {$diode_area + [dict get $cell_areas $key,DIFF]}]
       }
     }
     if {$kind eq "GATE" && $area <= 0.0} {
@@ -104,7 +109,11 @@ if {$corner eq "slow"} {
     } elseif {$area <= 0.0} {
       error "no antenna $kind area found for pin [$bterm getName]"
     }
-    dict set pin_area [$bterm getName] [list $kind $area]
+    set areas [list $kind $area]
+    if {$diode_area > 0.0} {
+      lappend areas DIFF $diode_area
+    }
+    dict set pin_area [$bterm getName] $areas
   }
   set channel [open $lef r]
   set lines [split [read $channel] "\n"]
@@ -118,8 +127,9 @@ if {$corner eq "slow"} {
       continue
     }
     if {[regexp {^\s+DIRECTION\s} $line] && [dict exists $pin_area $pin]} {
-      lassign [dict get $pin_area $pin] kind area
-      lappend output [format "    ANTENNA%sAREA %.6f ;" $kind $area]
+      foreach {kind area} [dict get $pin_area $pin] {
+        lappend output [format "    ANTENNA%sAREA %.6f ;" $kind $area]
+      }
       incr added
     }
   }
