@@ -335,8 +335,12 @@ SRAMs' north and south edges so that the met4 data and address pins there can tu
 down to met3, and 5 um above the partitions so that they end clear of the met5 strap
 that runs just above the partitions' north edge. The straps in the channels
 beside the partitions keep the grid's pitch, which can't leave 2 um at all
-eight sides. The nearest runs 0.58 um west of ``u_event0``, 3.87 um from the
-partition's own met4.
+eight sides. pdngen cuts the straps round a macro by the shapes of its
+abstract, widened by the macro grid's halo, and not by its outline, so the
+grid stage puts a met4 obstruction over each partition's outline, widened by
+0.5 um at the sides, 2 um south and 5 um north, while pdngen runs, and
+removes it after: a strap that would come nearer is cut there, whatever
+obstructions the partition's abstract has.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -35,7 +35,34 @@ add_pdn_connect -grid partitions -layers {met4 met5}
 define_pdn_grid -name srams -macro -cells $sram_master -halo {2.0 11.0 2.0 10.0} -grid_over_boundary
 add_pdn_connect -grid srams -layers {met4 met5}
 
+# Partition keep-outs
+# pdngen cuts the top's straps round a partition by the shapes of its abstract, widened by the macro
+# grid's halo, not by its outline; the abstract's obstructions begin some um inside the outline, so a
+# strap could still run along a partition's side over its edge. Each partition gets a met4 obstruction
+# over its outline widened by the planned clearances (0.5 um at the sides, 2 um south, 5 um north) for
+# the grid's construction alone, so that the clearance holds whatever the abstract's obstructions are.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set met4 [[ord::get_db_tech] findLayer met4]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $event_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend keepouts [odb::dbObstruction_create $block $met4 \
+    [expr {[$box xMin] - round(0.5 * $dbu)}] [expr {[$box yMin] - round(2.0 * $dbu)}] \
+    [expr {[$box xMax] + round(0.5 * $dbu)}] [expr {[$box yMax] + round(5.0 * $dbu)}]]
+}
+if {[llength $keepouts] != 4} {
+  error "[llength $keepouts] partition instances found, 4 planned"
+}
+
 pdngen
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 foreach net {VPWR VGND} {
   check_power_grid -net $net
