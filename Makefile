@@ -300,13 +300,15 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-ECO_SWITCHES_eco := ECO_CLOCK_CLONES=1 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=0
-ECO_SWITCHES_eco_final := ECO_CLOCK_CLONES=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 ECO_USEFUL_SKEW=1 \
+ECO_SWITCHES_eco := ECO_CLOCK_CLONES=1 ECO_CLONE_PASS=3 ECO_CLOCK_DETOURS=1 ECO_BALANCE=0 ECO_REPAIR=0 \
+  ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=0
+ECO_SWITCHES_eco_final := ECO_CLOCK_CLONES=0 ECO_CLOCK_DETOURS=0 ECO_BALANCE=1 ECO_BALANCE_PASS=2 ECO_REPAIR=1 \
+  ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0
+ECO_SWITCHES_eco_timing := ECO_CLOCK_CLONES=0 ECO_CLOCK_DETOURS=0 ECO_BALANCE=0 ECO_REPAIR=timing ECO_USEFUL_SKEW=1 \
   ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0
-ECO_SWITCHES_eco_timing := ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=timing ECO_USEFUL_SKEW=1 ECO_ROUTED_SLEW=1 \
-  ECO_NEIGHBOURS=0
-ECO_SWITCHES_eco_last := ECO_CLOCK_CLONES=0 ECO_BALANCE=0 ECO_REPAIR=0 ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 \
-  ECO_NEIGHBOURS=0 ECO_SLEW_DRIVER=1 ECO_ANTENNA_SPLIT=$(TOP)/reports/eco_timing_antennas.txt
+ECO_SWITCHES_eco_last := ECO_CLOCK_CLONES=1 ECO_CLONE_PASS=4 ECO_CLONE_MOVES=1 ECO_CLOCK_DETOURS=0 ECO_BALANCE=0 ECO_REPAIR=0 \
+  ECO_USEFUL_SKEW=0 ECO_ROUTED_SLEW=1 ECO_NEIGHBOURS=0 ECO_SLEW_DRIVER=1 \
+  ECO_ANTENNA_SPLIT=$(TOP)/reports/eco_timing_antennas.txt
 
 # One round: prefix, input and output checkpoints, switches
 define eco_round
@@ -353,9 +355,9 @@ $(TOP)/5_4_eco_timing.odb: $(TOP)/stamps/eco_timing
 	$(call eco_round,eco_timing,5_3_eco_final,5_4_eco_timing,$(ECO_SWITCHES_eco_timing))
 
 # Fourth round: the last slew misses and antenna pins, on the third round's extracted result. Buffers for
-# routed slew as before, but beside a driver that is itself too weak for its load, and a buffer halfway
-# to each gate pin that still breaks an antenna rule after the third round's diodes; no repair, no clock
-# change
+# routed slew as before, but beside a driver that is itself too weak for its load, a buffer halfway to
+# each gate pin that still breaks an antenna rule after the third round's diodes, and a copy of the buffer
+# of each clock net over the slew limit, which takes half its loads; no repair and no balance
 $(TOP)/stamps/eco_last: FORCE $(TOP)/5_4_eco_timing.odb
 	$(call eco_stamp,$(TOP)/5_4_eco_timing.odb $(TOP)/reports/eco_timing_antennas.txt $(EVENT_VIEWS) $(TOP_SDC) $(ECO_ROUND_SCRIPTS) $(TOP_COMMON),$(ECO_SWITCHES_eco_last))
 

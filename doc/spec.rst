@@ -470,15 +470,17 @@ The first round changes only what placement estimates cannot judge:
   further, the loads on one side of the buffer move to the copy, or the
   farther half where all lie on one side. No load changes depth. Such a
   net's slew comes from its driver's load (0.36 to 0.38 pF of wire on the
-  ``clkbuf_16`` nets of run top-route-8d, whose loads read within 0.01 ns of
-  the driver's output), so halving the load halves the slew's growth. A
-  split subtree comes earlier, by up to 0.5 ns at ss (trial top-route-8f),
-  so the balance must follow on the split tree's extracted parasitics:
-  placement estimates read the tree's long upper nets up to 0.6 ns early.
+  ``clkbuf_16`` nets of run top-route-8d, whose loads read within 0.01 ns
+  of the driver's output), so halving the load halves the slew's growth. A
+  split subtree
+  comes earlier, by up to 0.5 ns at ss (trial top-route-8f), so the balance
+  must follow on the split tree's extracted parasitics: placement estimates
+  read the tree's long upper nets up to 0.6 ns early.
 
 The second round reads every net that the first did not change on the
-first's extracted parasitics. It keeps the clock nets that are still
-detoured on their routed wires: the router takes them round again, and
+first's extracted parasitics. It and the later rounds keep the clock nets
+that are still detoured on their routed wires: the router takes them round
+again, and
 read on an estimate in run top-route-8h, two leaves below one such net were
 read 0.46 ns early and given two stages each, which left them 0.47 ns late
 and the paths into them short of hold at ff.
@@ -530,8 +532,28 @@ third rounds do, with one more rule: where the worst load's slew is within
 the buffer goes beside it. And each gate pin that the third round's final
 ``check_antennas`` still marks gets a ``buf_8`` beside it that takes that pin
 alone, so that the long wire ends on the buffer's input, whose gate area is
-4.7 times that of a scan flop's ``SCD``. It neither repairs nor changes the
-clock tree. In run release-2b, whose ECO stage had three rounds, 6 pins on
+4.7 times that of a scan flop's ``SCD``. Each clock net whose slowest load
+is still over 0.45 ns of slew at ss is split by the first round's rule, so
+that no clock net's routed slew is left unbounded after the tree stage, with
+one more: the buffer, or its copy, goes to the centre of its own loads where
+that centre lies over 100 um from the buffer and within 100 um of the box of
+the input net's other pins, and where all the loads lie within 100 um of
+their centre, the buffer only moves there. Such a net had its slew from the
+wire, not from the load: on run antenna-1's third-round database,
+``clkbuf_4_1__f_clock_top_branch_regs`` stood 450 um north of its three
+loads and read 0.53 ns. A net whose buffer moves loses the antenna diodes
+of its old wire. The first round does not move buffers, since the long wire
+would move onto the input net ahead of the balance (trial clock-1 on run
+antenna-1's route-stage database left five pins at 0.55 to 0.67 ns). A net
+whose driver is not a tree buffer (a clock gate, an H-tree cell) cannot be
+split so and is listed in the round's report. The
+round does not repair, and no balance follows it: a subtree that it splits
+or moves comes earlier, which the flat timing and the clock figures of the
+routed design judge. On run antenna-1's third-round database, trial
+clock-4 moved ``clkbuf_4_1__f_clock_top_branch_regs`` 561 um to its
+loads and split one more net; no pin was left over the slew limit, and
+setup at ss went from +0.136 to +0.087 ns and hold at ff from +0.051 to
++0.029 ns in the flow's own reports. In run release-2b, whose ECO stage had three rounds, 6 pins on
 two nets stayed over the slew limit at ss (worst 0.660 ns: a buffer that the
 third round put halfway along 290 um in the crowded middle of band A, whose
 two halves came back routed at 604 and 717 um, and a net round an SRAM that
@@ -572,7 +594,13 @@ that the wafer would not: on the partition's net
 3,068 against 2,945. The GDS antenna check (``scripts/antenna_gds.py``)
 judges each level's final GDS with the metal and gates inside the SRAMs and
 the partitions, which ``check_antennas`` sees only through their LEF
-values.
+values. The wire that reaches a partition's input pin at the top and the
+partition's own wire from that pin to its first gate charge the same gates,
+and neither level's ``check_antennas`` sees both. So the partition's
+placement stage fixes a diode at the free site nearest each input pin but
+the clock's, ahead of global placement, and joins it to the pin's net, which
+protects both wires from li1 upward; the partition's abstract gives each
+such pin the diode's diffusion area beside its gate area.
 
 Test
 ----

@@ -15,7 +15,8 @@ source flow/tsq_top/settings.tcl
 # read +0.059 ns ended at -0.067 ns at ff, and in run release-6 the config read path read +0.078 ns at ss
 # ended at -0.238 ns; and a partition input net that the second round routed again came out at 0.90 ns
 # of slew at ss against 0.35 ns before (top-route-8h). The fourth starts from the third's extracted result
-# and buffers the last slew misses and antenna pins alone (routed_slew.tcl). Each round
+# and buffers the last slew misses and antenna pins alone (routed_slew.tcl), and splits each clock net
+# still over the slew limit (clock_clone.tcl), whatever the rounds before did to it. Each round
 # writes its reports under its own prefix, and the balance's padding stages under a pass number (the tree
 # stage's are pass 0 and 1).
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_1_named"}]
@@ -23,6 +24,10 @@ set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_
 set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 set balance_pass [expr {[info exists ::env(ECO_BALANCE_PASS)] ? $::env(ECO_BALANCE_PASS) : 2}]
 set clock_clones [expr {[info exists ::env(ECO_CLOCK_CLONES)] && $::env(ECO_CLOCK_CLONES)}]
+# ECO_CLONE_PASS numbers the copies of a round that splits clock nets (clock_clone.tcl); ECO_CLOCK_DETOURS=1
+# routes the detoured clock nets again, which only the first round does
+set clone_pass [expr {[info exists ::env(ECO_CLONE_PASS)] ? $::env(ECO_CLONE_PASS) : 3}]
+set clock_detours [expr {[info exists ::env(ECO_CLOCK_DETOURS)] && $::env(ECO_CLOCK_DETOURS)}]
 set eco_balance [expr {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)}]
 # ECO_REPAIR: 1 for the slew, setup and hold repair, timing for the setup and hold repair without the slew
 # repair, hold for the hold repair alone, 0 for none
@@ -164,8 +169,12 @@ proc read_extracted_parasitics {names} {
 # net is disconnected ahead of the start and connected again after it. Until it is routed, the net carries
 # a placement estimate, which the clock balance and the repair read.
 #
-# A round that balances or repairs keeps the detoured clock nets on their routed wires, which it reads on
-# extracted parasitics: the router takes them round again, and an estimate reads them short. In run
+# Only the first round routes detoured clock nets again, ahead of the second round's balance. Every later
+# round keeps them on their routed wires, which it reads on extracted parasitics: the router takes them
+# round again, and an estimate reads them short; a clock net that a later round routed again would reach
+# the end of the stage with no balance after it, and in run antenna-1 the fourth round routed
+# clknet_4_1__leaf_clock_top_branch_regs again (601 um between its pins) and took its loads from 0.53 to
+# 0.67 ns of slew at ss. The last round splits a clock net over the slew limit instead (clock_clone.tcl). In run
 # top-route-8h the second round routed clknet_4_11__leaf_clock_top_branch_regs again (553 um between its
 # pins, 1,351 um of wire after the first round), the balance read the two leaves below it 0.46 ns early on
 # its estimate and gave each two stages, the net came back as long, and those leaves ended 0.47 ns after
@@ -187,7 +196,7 @@ foreach line [split [read $channel] "\n"] {
     continue
   }
   lassign [split $line " "] name kind
-  if {$kind eq "CLOCK" && ($eco_balance || $eco_hold_repair)} {
+  if {$kind eq "CLOCK" && !$clock_detours} {
     lappend kept_clock_detours $name
     continue
   }
@@ -322,6 +331,8 @@ source flow/common/scan.tcl
 source flow/common/clock.tcl
 set clone_nets {}
 set clone_cells [dict create]
+set clone_copies 0
+set clone_moves 0
 source flow/tsq_top/clock_clone.tcl
 set slew_nets {}
 if {$routed_slew} {
@@ -982,7 +993,8 @@ puts $channel "detoured_nets_rerouted [dict size $detour_nets]"
 puts $channel "detoured_clock_nets_kept [llength $kept_clock_detours]"
 puts $channel "routed_slew_nets_buffered [expr {[llength $slew_nets] / 2}]"
 puts $channel "useful_skew_stages [dict size $skew_cells]"
-puts $channel "clock_buffers_copied [dict size $clone_cells]"
+puts $channel "clock_buffers_copied $clone_copies"
+puts $channel "clock_buffers_moved $clone_moves"
 puts $channel "clock_nets_split_rerouted [llength $clone_nets]"
 puts $channel "clock_balance_stages_added $balance_added"
 puts $channel "clock_balance_stages_removed $balance_removed"
