@@ -93,14 +93,15 @@ foreach bterm [$block getBTerms] {
     error "$name exists already"
   }
   set diode [odb::dbInst_create $block $diode_master $name]
-  $diode setLocation {*}$location
   set row [lindex [$block getRows] 0]
   foreach candidate [$block getRows] {
     if {[[$candidate getBBox] yMin] == [lindex $location 1]} {
       set row $candidate
     }
   }
+  # The orientation first: setLocation places the cell's box at the point in its current orientation
   $diode setOrient [$row getOrient]
+  $diode setLocation {*}$location
   $diode setPlacementStatus FIRM
   [$diode findITerm DIODE] connect $net
   dict lappend taken [lindex $location 1] [list [lindex $location 0] [expr {[lindex $location 0] + $diode_width}]]
@@ -139,7 +140,7 @@ check_placement -verbose
 # Supplies of the cells added since the grid
 global_connect
 
-# Input pin diodes as legalized
+# Input pin diodes as legalized, each in its row's orientation so that its rails meet the row's
 set channel [open $report_dir/place_pin_diodes.txt w]
 puts $channel "# input pin diode distance_um (from the diode's centre to the pin's centre, along x plus y)"
 set farthest 0.0
@@ -150,6 +151,11 @@ foreach bterm [$block getBTerms] {
   }
   set pin_box [$bterm getBBox]
   set diode_box [$diode getBBox]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == [$diode_box yMin] && [$row getOrient] ne [$diode getOrient]} {
+      error "[$diode getName] is [$diode getOrient] in a row of [$row getOrient]"
+    }
+  }
   set distance [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) - ([$diode_box xMin] + [$diode_box xMax])) \
     + abs(([$pin_box yMin] + [$pin_box yMax]) - ([$diode_box yMin] + [$diode_box yMax]))) / 2.0 / [$block getDbUnitsPerMicron]}]
   set farthest [expr {max($farthest, $distance)}]
