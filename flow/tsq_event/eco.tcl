@@ -107,6 +107,33 @@ foreach inst [concat $changed $neighbours] {
     }
   }
 }
+# Input pin diodes
+# A buffer that repair puts at an input port takes every load of the port's net, the pin's diode too,
+# which then protects only the buffer's side: in the first build of run antenna-2, hold buffers had taken
+# all but 15 of the 94 diodes off their pins' nets. Each diode goes back on its pin's net here, after the
+# last repair, and both nets are routed again.
+set diodes_moved 0
+foreach bterm [$block getBTerms] {
+  set diode [$block findInst "pin_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"]
+  if {$diode eq "NULL"} {
+    continue
+  }
+  set iterm [$diode findITerm DIODE]
+  set pin_net [$bterm getNet]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getName] eq [$pin_net getName]} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $iterm disconnect
+    dict set touched [$net getName] $net
+  }
+  $iterm connect $pin_net
+  dict set touched [$pin_net getName] $pin_net
+  incr diodes_moved
+}
+puts "eco: $diodes_moved input pin diodes put back on their pins' nets"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -160,6 +187,7 @@ set channel [open $report_dir/eco_summary.txt w]
 puts $channel "leaves_split $split"
 puts $channel "cells_changed [llength $changed]"
 puts $channel "nets_rerouted [dict size $touched]"
+puts $channel "pin_diodes_put_back $diodes_moved"
 puts $channel "drc_markers $markers"
 puts $channel "antenna_nets $antenna_nets"
 close $channel

@@ -31,6 +31,21 @@ if {$unconnected} {
   error "$unconnected supply pins are unconnected"
 }
 
+# Every input pin but the clock's has its diode on the pin's own net (place.tcl, eco.tcl)
+set pin_diodes 0
+foreach bterm [$block getBTerms] {
+  set diode [$block findInst "pin_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"]
+  if {$diode eq "NULL"} {
+    continue
+  }
+  set net [[$diode findITerm DIODE] getNet]
+  if {$net eq "NULL" || [$net getName] ne [[$bterm getNet] getName]} {
+    error "[$diode getName] is not on the net of pin [$bterm getName]"
+  }
+  incr pin_diodes
+}
+puts "finish: $pin_diodes input pin diodes on their pins' nets"
+
 # Cell counts
 # Fill, decap, taps and diodes are left out of the cell area; hold buffers are the resizer's hold* cells.
 set area 0.0
