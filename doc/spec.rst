@@ -599,8 +599,11 @@ partition's own wire from that pin to its first gate charge the same gates,
 and neither level's ``check_antennas`` sees both. So the partition's
 placement stage fixes a diode at the free site nearest each input pin but
 the clock's, ahead of global placement, and joins it to the pin's net, which
-protects both wires from li1 upward; the partition's abstract gives each
-such pin the diode's diffusion area beside its gate area.
+protects both wires from li1 upward. A buffer that repair puts at an input
+port takes every load of the port's net, the diode too, so the ECO stage
+puts each diode back on its pin's net after its last repair, and the finish
+stage stops if one is off it. The partition's abstract gives each such pin
+the diode's diffusion area beside its gate area.
 
 Test
 ----

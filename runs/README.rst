@@ -737,3 +737,23 @@ router's total. Area is the placed standard-cell area with taps.
      - 0 in every round
      - 340,680 (cell area, sign-off)
      - 2026-12-28-antenna-1.rst
+   * - antenna-2 (partition)
+     - ``tsq_event``
+     - placement onward at f72d0e3 on antenna-1's build: a fixed diode at each input pin, put back on its pin's net after the ECO stage's repair; SIGNOFF FAIL on slack (-0.020588), electrical (one 367 um net at 1.653 ns) and record; GDS antenna check: no net over the limit
+     - -0.020588 (sign-off)
+     - 1
+     - +0.1133 (ff, sign-off)
+     - 0
+     - 0
+     - 139,320 (cell area, sign-off)
+     - 2026-12-28-antenna-2.rst
+   * - antenna-2
+     - ``tsq_top``
+     - floorplan onward at f72d0e3 on the partition above, grid keep-outs and the last ECO round's clock rule; make signoff: SIGNOFF FAIL on levels alone (30 passed; electrical passed), floorplan check PASS; GDS antenna check: 5 nets over the limit (405.4 to 675.1 against 400)
+     - +0.11417 (sign-off)
+     - 0
+     - +0.038629 (ff, sign-off)
+     - 0
+     - 0 in every round
+     - 342,430 (cell area, sign-off)
+     - 2026-12-28-antenna-2.rst

@@ -109,8 +109,8 @@ foreach inst [concat $changed $neighbours] {
 }
 # Input pin diodes
 # A buffer that repair puts at an input port takes every load of the port's net, the pin's diode too,
-# which then protects only the buffer's side: in the first build of run antenna-2, hold buffers had taken
-# all but 15 of the 94 diodes off their pins' nets. Each diode goes back on its pin's net here, after the
+# which then protects only the buffer's side: in the second partition build of run antenna-2, hold buffers
+# had taken all 94 diodes off their pins' nets. Each diode goes back on its pin's net here, after the
 # last repair, and both nets are routed again.
 set diodes_moved 0
 foreach bterm [$block getBTerms] {

@@ -11,7 +11,7 @@ cascades over four chips for 384 channels. The process is sky130hd.
 
 ![routed top](doc/images/tsq_top_route.png)
 
-The picture is the routed top of run antenna-1 (runs/2026-12-28-antenna-1.rst),
+The picture is the routed top of run antenna-2 (runs/2026-12-28-antenna-2.rst),
 drawn by the finish stage's picture step, with the four partitions along the
 south edge and the eight SRAMs above them. The dense patch between the two
 SRAMs of the lowest row is the sequencer slot; the band along the
@@ -27,24 +27,22 @@ and the crossing's read data register keeps its value through the sample
 reset. The bench has a test for each, which fails on the RTL before the
 mends and passes after them.
 
-**The head does not sign off the top.** Every stage now reads a run-time
-copy of the kit's cell LEF in which the diode cell's pin has no antenna gate
-area, as its layout has no gate (commit 9061c91); with the kit's LEF,
-`check_antennas`, in the flow and in the sign-off command's `antenna`
-check, counted each diode as a gate as well as a diffusion, and passed nets
-that break the rule. A new project check reads each level's final GDS with
-the metal and gates inside the SRAMs and partitions (`make
-antenna-gds-top`, `scripts/antenna_gds.py`). Run antenna-1
-(runs/2026-12-28-antenna-1.rst) built both levels from an empty build
-folder at that commit: `tsq_event` SIGNOFF PASS (28 checks) with no net
-over the limit in its GDS; `tsq_top` SIGNOFF FAIL on `electrical` alone
-(three pins of one detoured clock leaf net at 0.6665 ns against 0.5 ns at
-ss; setup +0.137 ns, hold +0.034 ns), and 7 nets over the antenna limit in
-its GDS (ratios 438.5 to 552.2 against 400 on met2 and met3), all on nets
-into the partitions' `cfg_wdata` inputs, whose metal inside the partition
-the abstract does not state. The top's floorplan check failed on one met4
-VGND strap that runs 1.26 um over the west edge of `u_event1`. All three
-are open.
+**The head signs off neither level.** Run antenna-2
+(runs/2026-12-28-antenna-2.rst) built the partition from placement and the
+top from its floorplan at commit f72d0e3, with three mends: a diode fixed
+beside each partition input pin but the clock's and kept on the pin's net
+(`flow/tsq_event/place.tcl`, `eco.tcl`), met4 keep-outs round the
+partitions while the top's grid is built (`flow/tsq_top/pdn.tcl`), and a
+last ECO round that splits or moves the buffer of every clock net still
+over 90% of the slew limit (`flow/tsq_top/clock_clone.tcl`). `make
+signoff` on that build: `tsq_top` SIGNOFF FAIL on `levels` alone (30
+checks passed, `electrical` among them; setup +0.114 ns, hold +0.039 ns),
+the top's floorplan check PASS; `tsq_event` SIGNOFF FAIL on `slack`
+(-0.021 ns, `smp_rst_n` into a clock gate), `electrical` (one 367 um net
+at 1.653 ns against 1.496 ns) and `record` (a new layout, no new record);
+the GDS antenna check clean in the partition and 5 nets over the limit at
+the top (405.4 to 675.1 against 400, met2 and met3, not yet named). Every
+other project check passed. All of these are open.
 
 Release 1.2's layout was made with the kit's diode model, and its GDS has
 not been read by the GDS antenna check (its build folder is gone). On the
@@ -91,19 +89,20 @@ release-6 (runs/2026-12-28-release-6b.rst).
 
 Known weaknesses, each written down in the run records:
 
-- At the head, the top fails sign-off's `electrical` check on three pins
-  of `clknet_4_1__leaf_clock_top_branch_regs` (0.6665 ns at ss), a leaf
-  net routed at 1,381 um for a 601 um pin box; the ECO rounds buffer only
-  signal nets for routed slew (run antenna-1).
-- At the head, the top's GDS breaks the antenna rule on 7 nets into the
-  partitions' `cfg_wdata` pins (worst 552.2 against 400 on met2), where
-  the partition's own wire between its pin and its first gate adds to the
-  top's and no diffusion is joined below the layer at fault. Not yet done:
-  a diode inside the partition at each input pin (run antenna-1).
-- At the head, the top's floorplan check fails: the VGND met4 strap at
-  x 730.60 to 732.20 um runs over the west edge of `u_event1` (x 730.94),
-  against a planned 0.5 um clearance; the grid stage left it uncut (run
-  antenna-1).
+- At the head (run antenna-2), the partition fails sign-off's `slack`
+  (-0.021 ns on the reset's way into a clock gate) and `electrical` (net
+  `g_word[10].u_unit.match1`, an `and3_1` driving one flop 367 um away
+  with 13 diodes, 1.653 ns): the partition's ECO stage repairs no slew.
+  Its `record` check fails since the layout is new and no record was
+  written. The top fails `levels` through the partition.
+- At the head, the top's GDS breaks the antenna rule on 5 nets (405.4 to
+  675.1 against 400 on met2 and met3) about the partitions' north edge,
+  with no diffusion joined; their cause is not yet found.
+- At the head, the clock skew is 0.667 ns against the 0.7 ns limit (run
+  antenna-1: 0.520 ns).
+- The last ECO round's clock split has no balance after it; a clock net
+  over the limit whose driver is not a tree buffer is only listed in that
+  round's report.
 - The GDS antenna check does not check the cut layers' area rules, which
   `check_antennas` checks on the database.
 - In release 1.2, setup at ss holds +0.018 ns of slack, on the configuration read path
@@ -150,7 +149,7 @@ the first layouts with the mends, did not converge in the second ECO round.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed in `make signoff` at d662242 (setup +0.118 ns at ss, hold +0.066 ns at ff, 8.26 mW); with the release bars too in release-1 (IR drop 0.021%) | release-6c (partition build of release-4, layout unchanged since release-1) |
 | partition routing | clean | 0 router violations, DRC, LVS and antenna clean | release-1 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in `make signoff` at commit d662242, its record compared with the figures that `--record` wrote on the same build | release-6c |
-| top GDS antennas | the technology LEF's side-area ratios, macros' metal and gates included | 7 nets over the limit, 438.5 to 552.2 against 400 on met2 and met3 (the partition: none) | antenna-1, GDS antenna check |
+| top GDS antennas | the technology LEF's side-area ratios, macros' metal and gates included | 5 nets over the limit, 405.4 to 675.1 against 400 on met2 and met3 (the partition: none) | antenna-2, GDS antenna check |
 | top global route | no overflow | 0, 3.06 m of wire | release-6 (route stage of release-6c's build) |
 | top routing | clean | sign-off's routing (32,478 signal nets, no open, short or rule violation), antenna (no net), DRC (236 rules) and LVS clean; the route stage's detailed router went from 25,876 markers to none at iteration 11, and each ECO round's router ended with none | release-6c |
 | setup and hold, flat, extracted | met | setup +0.018 ns at ss, hold +0.051 ns at ff, in `func` and `shift`; hold +0.359 ns at ss | release-6c, flat timing |
